@@ -276,3 +276,220 @@ Top structure
    * - Clocking and test
      - Phase generator, five root clock gates, ring clock mux, scan-enable
        register, reset synchronizers and stretcher, ``scan_mark``
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 15 45
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port, north edge centre
+     - 1.176 ns
+     - Phase generator and the five root clock gates
+   * - ``ring_clk``
+     - port, west end
+     - 20 ns
+     - Ring node in functional mode, asynchronous to ``clk``
+   * - ``scan_ph0`` .. ``scan_ph4``
+     - root gate outputs, test modes only
+     - 5.880 ns
+     - ``u_pair0`` .. ``u_pair3``, and the top's own registers
+
+Every register apart from the phase generator sits behind one of five root
+clock gates at the centre of the top. Gate p clocks ``u_pair<p>`` and gate 4
+the top, the scratchpad banks and, in test modes, the ring node. The phase
+generator holds five registers on the free-running ``clk``. Its next state is
+11111 while the synchronized ``test_mode`` is 0 and a one-hot rotation
+(0, 1, 2, 3, 4) while it is 1, and a state that is not one-hot returns to
+00001, so it needs no reset. Each gate's enable comes straight from its own
+register, so no enable is a constant under case analysis and the timer
+propagates ``clk`` through all five gates in every mode.
+
+``test_mode`` passes a two-stage synchronizer before the phase generator, so
+the rotation starts at a known edge. ``scan_mark`` toggles on every edge of
+the top's phase, which tells the tester where the five phases fall, because
+no other port carries the phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 40 33
+
+   * - Mode
+     - Name
+     - Case analysis
+     - Clocks timed
+   * - Functional
+     - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``clk``, ``ring_clk``
+   * - Scan shift
+     - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``clk``, ``scan_ph0`` .. ``scan_ph4``
+   * - Capture
+     - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` free
+     - ``clk``, ``scan_ph0`` .. ``scan_ph4``
+
+In the test modes each root gate output carries a generated clock on ``clk``
+with edges {1 2 11}, {3 4 13}, {5 6 15}, {7 8 17} and {9 10 19}, so the five
+domains are clocked one ``clk`` period (1.176 ns) apart. A partition's ``clk``
+pin therefore sees ``clk`` in functional mode and a 0.588 ns pulse every
+5.880 ns in the test modes, and the partition's own constraints declare that
+waveform. Inter-phase paths in capture get at least one ``clk`` period for
+setup. Hold between phases is relaxed by one ``clk`` period less the skew
+between the five trees.
+
+``scan_en`` is registered next to its pin on the top's phase, and that
+register drives the top's clock-gate test pins and every partition's
+``scan_en`` pin, where each partition registers it again on its own phase. A
+single port cannot meet a 2.6 ns budget into five phases 1.176 ns apart. The
+root gates' test pins are tied low, because a gate forced open by
+``scan_en`` would remove the stagger. Non-scan registers are the phase
+generator, the ``test_mode`` synchronizer, ``scan_mark`` and the scan-enable
+registers.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are synchronized into both domains and applied
+synchronously, because the ASAP7 scan flops have no asynchronous reset. The
+core reset is stretched to 64 ``clk`` cycles after the synchronized
+``rst_n`` rises, which is three ring periods, so that the ring side of the
+register crossing always sees a core reset, however short. Both halves of the
+crossing stay in reset while either reset is asserted. The reset
+synchronizers and each partition's ``rst_n`` register are chain registers,
+so the chains control the resets in test modes and no bypass is needed.
+
+Partition budgets
+-----------------
+
+Every partition port is registered next to its pin, so a path between the top
+and a partition is one register, wire and repeaters, and one register. The
+longest such wire runs from the top region to the far edge of ``u_pair0`` or
+``u_pair3``, about 215 um of M6. Of the 1.176 ns period, 35 ps is setup
+uncertainty and about 60 ps is the capturing register's setup and clock skew.
+The partition's constraints give the outside 65% of the period (764 ps) for
+inputs and outputs. That leaves about 320 ps inside the partition for the
+input buffer and the path from the pin to its register, or from the output
+register to the pin, and it leaves the top about 640 ps after clock-to-output
+for the repeated wire.
+
+RF read path
+------------
+
+The RF read path is the tightest path inside the partition. The macro's
+access is 218 ps, 240 ps with the 10% derate that its typical-only view
+carries. About six gates of bypass mux at SS follow, about 300 ps, then the
+operand register's setup and the uncertainty, about 600 ps in all against
+1,176. The sequencer sends every operand select as a one-hot registered
+field, so only the RF data is late.
+
+Floorplan
+---------
+
+The strip lies between the scalar core to the north and the tile's
+memory-channel logic to the south. Its height is set by the tile pitch at 84
+um. From west to east it holds a 20 um west column, ``u_pair0``, a 10 um
+channel, ``u_pair1``, the top region, ``u_pair2`` (mirrored), a 10 um channel
+and ``u_pair3`` (mirrored). The top region sits in the centre, so the
+farthest lane is about 215 um from the scratchpad instead of 420 um. The
+partitions face their pins to the centre.
+
+At an assumed 0.12 um2 per placed cell, a partition holds 28,000 x 0.12 =
+3,360 um2 of cells and 3 x 234 = 702 um2 of SRAM, so 54% utilization gives
+7,520 um2, or 90 um by 84 um. The top holds 2,040 um2 of cells and 3,113
+um2 of SRAM and needs about 10,300 um2 at 50%, or 123 um by 84 um. With the
+two channels and the west column the strip is about 523 um by 84 um, a ratio
+of 6.2. The first synthesis replaces these estimates with measured areas.
+
+ASAP7 rows under 14 um beside a macro get no taps, so no cell may stand in
+such a row, and every row that holds cells is at least 18 um wide.
+
+- Partition. The three RF macros stand along the north edge, flush with it.
+  Their pins are all on the west edge in M4. Macro A (MY) and macro B (R0)
+  face each other across one 18 um channel, and macro C (R0) has 18 um
+  between it and B's back. The read data pins lie in the lowest 6 um of each
+  macro, so the operand registers and bypass muxes sit at the lower end of
+  each pin channel. Lane 2p takes the west half of the rows below the
+  macros, lane 2p+1 the east half.
+- Top region. The two scratchpad banks stand along the south edge with their
+  pin edges facing each other across a central column at least 18 um wide,
+  which holds the row read mux, the bank output registers and the load and
+  store engines, next to the 512-bit south pins. The sequencer, issue and
+  result interfaces, masks and reduction tree lie in the northern rows. The
+  phase generator and the root clock gates stand at the centre.
+- West column. 20 um wide so that its rows are tapped. It holds the ring
+  ports' registers, the scan ports' buffers and the ring node.
+- Channels. The two 10 um channels between partitions carry wires only and
+  are blocked for cells.
+
+Signals from the top to ``u_pair0`` and ``u_pair3`` cross ``u_pair1`` and
+``u_pair2``. M6 is horizontal and M7 vertical, so M6 is the only signal
+layer along the strip over a partition (about 1,300 tracks for about 400
+nets). Repeaters stand only in the top region and the west column, so the
+longest unrepeated run is about 140 um of M6 (about 60 ps, and 115 ps of
+slew at SS).
+
+Layers: partitions use M1 to M5 for signals and power. The top routes signals
+up to M7, along the strip on M6. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+The limit is 3% per rail at 1.25 times each mode's peak. Static drop is linear
+in current, so this equals 2.4% at the peak itself, shared as 1.8% for the
+top (bumps to partition pins and top cells) and 0.6% inside the partition
+(its pins to its cells). The functional peak is both threads streaming FMAs
+with scratchpad rows; the shift peak is shift with every clock gate open.
+Macro power is taken as 1.5 mW per ``fakeregfile_64x64`` and 4 mW per
+``fakeram7_64x256``, at SS.
+
+Feed points are only the bumps over the outline: 50 um pitch, VDD and VSS
+alternating, each feeding the M9 straps under its landing pad (assumed 16 um
+square). Where the tile's bump array falls on the strip is not fixed, so each
+rail is signed off at its own worst alignment: a single row 8 um off the
+centre line, and along the strip the offset that puts a strip end farthest
+(about 99 um) from that rail's nearest bump. The integration notes state the
+alignment and the resulting sources.
+
+- Top grid. Wide M9 straps under each bump and M8 straps along the whole
+  strip carry current between bumps. Over ``u_pair1`` and ``u_pair2``, where
+  M6 carries signals, the via stacks down to the partitions' M5 power pins
+  are confined to a northern and a southern band, leaving a middle band of M6
+  free for signals. Over ``u_pair0``, ``u_pair3`` and the strip ends, where
+  few signals run, horizontal M6 power straps carry current to the ends.
+- Partition grid. M1 and M2 rails, M3 and M5 straps, M5 straps over the RF
+  macros' M4 power stripes. The partition's power pins are its M5 straps
+  only where the top's via bands land, and its own IR run takes its sources
+  there, so the drop along the M5 straps between the bands counts against
+  the partition's 0.6%.
+
+Test
+----
+
+Full scan, 40 chains: eight per phase, so eight in each partition and eight in
+the top. Chains of one phase are within 2% of each other in length. No chain
+crosses phases, so no lockup latch is needed. ``scan_in[8p+7:8p]`` and
+``scan_out[8p+7:8p]`` serve ``u_pair<p>``, bits 32 to 39 the top. ``scan_out``
+is gated by ``test_mode``, so it is constant in functional mode. The SRAMs are
+not scanned. The tester holds ``scan_en`` low for exactly one shift period,
+and every domain then captures once: the top first, then ``u_pair0`` to
+``u_pair3`` at 1.176 ns intervals.
+
+Hold
+----
+
+Hold closes at FF, also between phases. The macros need about 55 ps of hold
+(with derate) at every corner, and the top's 528 scratchpad inputs would take
+1,600 to 2,600 buffers, most of the top's 10% share of hold-buffer area. The
+scratchpad banks are therefore clocked about 60 ps ahead of the registers
+that drive them, from an early tap of the top's tree, which the read path's
+slack pays for, and the HB delay cells are allowed for the remaining hold
+repair.

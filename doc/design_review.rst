@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+change made, and the test or run that covers it. Runs named ``+test=...`` are
+runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fill line wrote both rows in one cycle, but a stream reads one bank
+       every cycle, so fills starved and a double-buffered stream fell to
+       0.67 FMA per cycle
+     - high
+     - The load and store engines hold one line and use each bank in any
+       free cycle; a request that waited four cycles takes its bank and the
+       sequencer holds back one read
+     - ``+test=workload`` (``FIGURE fma_per_kcycle``), ``+test=scratchpad``
+   * - R2
+     - Predication by RF write mask alone let the bypass forward a masked-off
+       lane's computed value, so results depended on issue spacing
+     - high
+     - Predication is a merge in the datapath; a predicated micro-op reads its
+       destination on C and an inactive lane carries it to the result register
+     - ``+test=predication``
+   * - R3
+     - A row read issued one to five cycles after a VST of that row returned
+       the old row
+     - high
+     - The store's bank cycle is reserved at issue and a pending-row
+       scoreboard holds later reads of the row
+     - ``+test=scratchpad``
+   * - R4
+     - One ``scan_en`` port timed at 2.6 ns could not reach five phases
+       1.176 ns apart (-1.46 ns at ``scan_ph0``)
+     - high
+     - ``scan_en`` registered at its pin on the top's phase and again at each
+       partition pin; reset synchronizers are chain registers
+     - Sign-off timing in ``shift`` and ``capture``; shift simulation on the
+       final netlist (first full pass)
+   * - R5
+     - Root gate enables held constant in ``func`` left every register behind
+       them untimed
+     - high
+     - Each root gate's enable comes from a phase-generator register
+     - The flow's unconstrained-endpoint check at placement
+   * - R6
+     - A reset of one domain alone repeated or invented a register-ring access
+     - high
+     - Each reset reaches both domains, and both halves of the crossing stay
+       in reset while either is asserted
+     - ``+test=core_reset``, ``+test=ring_reset``
+   * - R7
+     - Untagged fill data landed a line requested before a core reset
+     - high
+     - Fill data carries its request's tag; unknown tags are dropped
+     - ``+test=core_reset``
+   * - R8
+     - IR was signed off at a bump alignment that was not the worst, and the
+       strip ends exceeded the top's share
+     - high
+     - Each rail at its own worst alignment; M6 power straps over the end
+       partitions
+     - Sign-off IR of both levels in both modes (first full pass)
+   * - R9
+     - Hold buffers at the top's scratchpad inputs exceeded 10% of its cell
+       area
+     - high
+     - Scratchpad banks clocked about 60 ps early from the tree; HB cells
+       allowed
+     - Hold-buffer area script and sign-off hold at FF (first full pass)
+   * - R10
+     - A predicated VST overwrote masked-off words, since the banks have no
+       write mask
+     - medium
+     - A VST with an inactive lane is a read, merge and write with both bank
+       cycles reserved
+     - ``+test=scratchpad``
+   * - R11
+     - Cells planned in rows under 14 um beside macros, which get no taps
+     - medium
+     - Pin channels 18 um wide, channels blocked, 20 um west column
+     - Floorplan check in CI; sign-off placement (first full pass)
+   * - R12
+     - M7 is vertical, so M6 alone carries signals along the strip, and
+       power stacks competed for it
+     - medium
+     - Via stacks over ``u_pair1`` and ``u_pair2`` confined to north and
+       south bands
+     - Top global route without overflow; floorplan check (first full pass)
+   * - R13
+     - With a fifth FMA stage, five accumulators stall a single-thread stream
+     - low
+     - TFMA keeps as many accumulators as the dependent distance; the FMA has
+       four stages, so five suffice
+     - ``+test=workload``
+   * - S1
+     - The phase generator starts at whichever edge first samples
+       ``test_mode``, and no port tells the tester which, so the scan ports
+       can miss their phase by one ``clk`` period
+     - high
+     - ``test_mode`` is synchronized before the phase generator, and
+       ``scan_mark`` shows the top's phase at the west end
+     - ``+test=shift``; shift simulation (first full pass)
+   * - S2
+     - After a core reset, a tag reused for a new request matched an old
+       line still on its way, which then landed in the new request's rows
+     - high
+     - A core reset makes the tags in flight stale; a stale tag is reused
+       only after its old line has returned; only a reset of both domains
+       clears them
+     - ``+test=core_reset``
+   * - S3
+     - The drop along the partition's M5 straps between the top's via bands
+       was counted at neither level
+     - high
+     - The partition's power pins and IR sources are where the top's bands
+       land
+     - Sign-off IR of the partition (first full pass)
+   * - S4
+     - A fill of a row could land between a masked VST's read and its write
+       and be overwritten with old data
+     - medium
+     - A masked VST reserves its bank for every cycle from its read to its
+       write
+     - ``+test=scratchpad``
+   * - S5
+     - A core reset shorter than a ring period cleared only the core side of
+       the crossing, so a write was repeated
+     - high
+     - The core reset is stretched to 64 ``clk`` cycles, three ring periods
+     - ``+test=core_reset`` (short pulse)
+   * - S6
+     - A fill whose wait expired on a cycle reserved for a VST write drove the
+       bank together with the store
+     - medium
+     - Reserved VST cycles always win; a waiting engine takes the next free
+       cycle and new accesses to its bank wait
+     - ``+test=scratchpad``
