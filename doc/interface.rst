@@ -591,15 +591,18 @@ ring side always sees it.
        CONTROL, SCRATCH, ERROR, FMA_COUNT and the cycle counter are reset,
        and requests in flight become stale. ``iss_ready``, ``res_valid``,
        ``fill_req_valid``, ``fill_ready`` and ``store_valid`` are low from the
-       second ``clk`` edge after ``rst_n`` falls until the core leaves reset.
+       fourth ``clk`` edge after ``rst_n`` falls until the core leaves reset,
+       because the reset passes a two-stage synchronizer.
        Registers and scratchpad rows that an instruction in flight was writing
        are unknown; all other rows keep their contents. The ring keeps
        running: a request for this node is answered with ``err`` = 1 and
        other frames are forwarded
    * - Ring reset (``ring_rst_n`` low)
      - Frames held in the node are lost, and ``ring_in_ready`` and
-       ``ring_out_valid`` are low. A register access in progress is either
-       done once or not at all. The core keeps running
+       ``ring_out_valid`` are low from the fourth ``ring_clk`` edge after
+       ``ring_rst_n`` falls until it has risen and passed the synchronizer.
+       A register access in progress is either done once or not at all. The
+       core keeps running
    * - Both together
      - Both of the above, and the stale tags are cleared
    * - First access after a reset

@@ -1,0 +1,21 @@
+// Scratchpad bank
+
+module vpu_spad_ram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   index,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_mem (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (index),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

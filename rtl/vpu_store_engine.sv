@@ -1,0 +1,214 @@
+// TSTORE engine
+
+module vpu_store_engine (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         tstore_valid,
+  input  logic         tstore_thread,
+  input  logic [25:0]  tstore_line,
+  input  logic [6:0]   tstore_row,
+  input  logic [6:0]   tstore_count,
+  output logic         tstore_ready,
+  output logic [1:0]   store_pending,
+  output logic         store_busy,
+  output logic         srd_valid,
+  output logic [6:0]   srd_row,
+  input  logic         srd_grant,
+  input  logic         srd_data_valid,
+  input  logic [255:0] srd_data,
+  output logic         store_valid,
+  output logic [25:0]  store_addr,
+  output logic [511:0] store_data,
+  input  logic         store_ready
+);
+
+  // Hold the command
+  logic        cmd_active;
+  logic        cmd_thread;
+  logic [25:0] cmd_line;
+  logic [6:0]  cmd_row;
+  logic [6:0]  cmd_left;
+  logic        tstore_accept;
+  logic        line_start;
+
+  assign tstore_ready = rst_n && !cmd_active;
+  assign tstore_accept = tstore_valid && tstore_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_active <= 1'b0;
+    end else if (tstore_accept) begin
+      cmd_active <= tstore_count != 7'd0;
+    end else if (line_start && cmd_left == 7'd1) begin
+      cmd_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tstore_accept) begin
+      cmd_thread <= tstore_thread;
+      cmd_line <= tstore_line;
+      cmd_row <= tstore_row;
+      cmd_left <= tstore_count;
+    end else if (line_start) begin
+      cmd_line <= cmd_line + 26'd1;
+      cmd_row <= cmd_row + 7'd2;
+      cmd_left <= cmd_left - 7'd1;
+    end
+  end
+
+  // Track the line buffer
+  logic        buf_used;
+  logic        buf_full;
+  logic        fill_odd;
+  logic        buf_thread;
+  logic [25:0] buf_line;
+  logic        line_move;
+
+  // The next line may start as the previous one leaves, because its rows
+  // come back two cycles after their grants at the earliest
+  assign line_move = buf_full && !store_valid;
+  assign line_start = rst_n && cmd_active && (!buf_used || line_move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buf_used <= 1'b0;
+    end else if (line_start) begin
+      buf_used <= 1'b1;
+    end else if (line_move) begin
+      buf_used <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_start) begin
+      buf_line <= cmd_line;
+      buf_thread <= cmd_thread;
+    end
+  end
+
+  // Read rows, even row first
+  logic       reading;
+  logic       read_odd;
+  logic [5:0] read_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+    end else if (line_start) begin
+      reading <= 1'b1;
+    end else if (srd_grant && read_odd) begin
+      reading <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_start) begin
+      read_odd <= 1'b0;
+      read_row <= cmd_row[6:1];
+    end else if (srd_grant) begin
+      read_odd <= 1'b1;
+    end
+  end
+
+  assign srd_valid = reading;
+  assign srd_row = {read_row, read_odd};
+
+  // Collect returned rows
+  logic [255:0] buf_even;
+  logic [255:0] buf_odd;
+  logic         even_clk;
+  logic         odd_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_odd <= 1'b0;
+      buf_full <= 1'b0;
+    end else begin
+      if (srd_data_valid) begin
+        fill_odd <= !fill_odd;
+      end
+      if (srd_data_valid && fill_odd) begin
+        buf_full <= 1'b1;
+      end else if (line_move) begin
+        buf_full <= 1'b0;
+      end
+    end
+  end
+
+  vpu_clock_gate u_even_gate (
+    .clk_in      (clk),
+    .enable      (srd_data_valid && !fill_odd),
+    .test_enable (test_enable),
+    .clk_out     (even_clk)
+  );
+
+  vpu_clock_gate u_odd_gate (
+    .clk_in      (clk),
+    .enable      (srd_data_valid && fill_odd),
+    .test_enable (test_enable),
+    .clk_out     (odd_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    buf_even <= srd_data;
+  end
+
+  always_ff @(posedge odd_clk) begin
+    buf_odd <= srd_data;
+  end
+
+  // Drive the store port
+  logic store_thread;
+  logic store_sent;
+  logic port_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+      store_sent <= 1'b0;
+    end else begin
+      store_valid <= (store_valid && !store_ready) || line_move;
+      store_sent <= store_valid && store_ready;
+    end
+  end
+
+  vpu_clock_gate u_port_gate (
+    .clk_in      (clk),
+    .enable      (line_move),
+    .test_enable (test_enable),
+    .clk_out     (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    store_addr <= buf_line;
+    store_data <= {buf_odd, buf_even};
+    store_thread <= buf_thread;
+  end
+
+  // Lines per thread not yet taken by the store channel, counted down one
+  // cycle after the handshake so that store_ready only reaches a register
+  logic [7:0] pending [2];
+
+  for (genvar thread = 0; thread < 2; thread++) begin : gen_pending
+    logic [7:0] added;
+    logic [7:0] removed;
+
+    assign added = tstore_accept && tstore_thread == 1'(thread) ? 8'(tstore_count) : 8'd0;
+    assign removed = store_sent && store_thread == 1'(thread) ? 8'd1 : 8'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending[thread] <= 8'd0;
+      end else begin
+        pending[thread] <= pending[thread] + added - removed;
+      end
+    end
+
+    assign store_pending[thread] = pending[thread] != 8'd0;
+  end
+
+  assign store_busy = cmd_active || store_pending != 2'b00;
+
+endmodule
