@@ -1,0 +1,39 @@
+# Partition abstract and timing view
+
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set out_dir $::env(STAGE_OUT)
+source flow/$level.cfg.tcl
+source flow/libs.tcl
+puts "abstract: $design at $corner"
+
+# Read one corner only, or the view takes the slow clock-to-output
+foreach file [liberty_files $corner] {
+    read_liberty $file
+}
+read_db $::env(STAGE_IN)
+
+# Time without port drivers, whose delay the view would add to every arc,
+# and without derates, which the top applies to the view as a whole. The
+# capture mode leaves every arc open.
+set source [open constraints/${design}_common.sdc]
+set lines [split [read $source] \n]
+close $source
+set view_sdc [open $out_dir/${design}_$corner.sdc w]
+puts $view_sdc "set vpu_mode capture"
+foreach line $lines {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+        puts $view_sdc $line
+    }
+}
+close $view_sdc
+read_sdc $out_dir/${design}_$corner.sdc
+unset_timing_derate
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view, and the abstract once
+write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+}
