@@ -1,0 +1,18 @@
+# Tool commands of the flow
+
+# Every tool runs on a fixed number of threads
+THREADS := 8
+
+# Synthesis: gatesyn with the script in this folder
+SYNTHESIZE = gatesyn tools/synthesize.tcl
+
+# Place and route: laypnr takes OpenROAD's Tcl
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# Place and route, ending with the verdict of the run checks in a record
+# named by the next word (--run-record)
+PNR_RECORD = laypnr -exit -no_splash -threads $(THREADS) --run-record
+
+# Simulation and equivalence
+SIMULATE = poppy sim
+EQUIVALENCE = eqcheck --config
