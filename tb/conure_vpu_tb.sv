@@ -506,12 +506,13 @@ module conure_vpu_tb;
     end
   end
 
-  // Report unknown outputs once reset has acted
+  // Report unknown outputs once reset has acted. A data bus counts only while
+  // its valid is not low, because the specification leaves idle data free.
   task automatic check_known(input string name, input logic [511:0] value, input int width,
                              input logic valid);
     logic [511:0] used;
     used = width == 512 ? value : value & ((512'b1 << width) - 512'b1);
-    if ($isunknown(used)) begin
+    if ($isunknown(used) && valid !== 1'b0) begin
       unknown_reports++;
       if (valid === 1'b1) begin
         unknown_while_valid++;

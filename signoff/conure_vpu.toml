@@ -1,0 +1,57 @@
+include = "signoff/conure_vpu.limits.toml"
+design = "designs/conure_vpu.json"
+
+[files]
+synth = "build/flow/conure_vpu/synth.v"
+def = "build/flow/conure_vpu/place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/conure_vpu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conure_vpu_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/conure_vpu_capture.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "vpu_pair"
+lef = "build/flow/vpu_pair/views/vpu_pair.lef"
+lib = { slow = "build/flow/vpu_pair/views/vpu_pair_SS.lib", typical = "build/flow/vpu_pair/views/vpu_pair_TT.lib", fast = "build/flow/vpu_pair/views/vpu_pair_FF.lib" }
+
+# Port drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports in functional mode, where scan_out is held at 0
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["scan_out*", "scan_mark"]
+modes = ["func"]
+output_ns = [0.0, 0.53]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
