@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=fp",

@@ -2,17 +2,21 @@
 # Testbench case generator
 
 import argparse
+import filecmp
 import os
 import random
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import conure_model as m  # noqa: E402
+import fp_corners  # noqa: E402
 from case_builder import Case, OPERAND_ROWS  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+FMA_VECTORS = os.path.join(CASES, "fma_vectors.hex")
 
 FP32_CORNERS = [
     0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00400000, 0x00800000,
@@ -543,7 +547,170 @@ def build_fp(case):
                 case.observe(thread, reg)
         settle(case, thread, range(0, 32, 5))
     case.end_segment()
+
+    for thread in (0, 1):
+        fma_corner_section(case, thread)
+        case.finish_thread(thread)
+    case.end_segment()
+
+    fma_vector_section(case)
+    case.end_segment()
+
+    for thread in (0, 1):
+        rcp_section(case, thread)
+        redf_section(case, thread)
+        case.finish_thread(thread)
+    case.end_segment()
     case.final_registers()
+
+
+# FMA corners in every lane
+
+def broadcast_fma(case, thread, fmt, items):
+    """Run each (op, a, b, c) with the same words in every lane, four at a time."""
+    rng = case.rng
+    for start in range(0, len(items), 4):
+        batch = items[start:start + 4]
+        for slot, (op, a, b, c) in enumerate(batch):
+            va, vb, vc, vd = 8 + 4 * slot, 9 + 4 * slot, 10 + 4 * slot, 11 + 4 * slot
+            case.op(thread, m.VMOV, a, vd=va, bsrc=2)
+            case.op(thread, m.VMOV, c, vd=vc, bsrc=2)
+            immediate = b >> 16 if fmt == 0 else b & 0xFFFF
+            if fmt == 0 and b & 0xFFFF == 0 or fmt == 1 and b >> 16 == b & 0xFFFF:
+                bsrc = rng.choice((0, 2, 3))
+            else:
+                bsrc = rng.choice((0, 2))
+            if bsrc == 0:
+                case.op(thread, m.VMOV, b, vd=vb, bsrc=2)
+            case.op(thread, op, b if bsrc == 2 else 0, fmt=fmt, vd=vd, va=va, vb=vb, vc=vc,
+                    bsrc=bsrc, imm=immediate if bsrc == 3 else 0)
+        for slot in range(len(batch)):
+            case.observe(thread, 11 + 4 * slot, reduce=False)
+
+
+def bf16_pairs(rng, triples):
+    """Two BF16 triples of one opcode per word, upper and lower half."""
+    words = []
+    for op in m.FMA_FAMILY:
+        same = [t for t in triples if t[0] == op]
+        rng.shuffle(same)
+        if len(same) % 2:
+            same.append(rng.choice(same))
+        for high, low in zip(same[0::2], same[1::2]):
+            words.append((op,) + tuple(h << 16 | l for h, l in zip(high[1:], low[1:])))
+    rng.shuffle(words)
+    return words
+
+
+def fma_corner_section(case, thread):
+    fp32 = fp_corners.fma_corner_triples(3100 + thread, 23)
+    bf16 = bf16_pairs(case.rng, fp_corners.fma_corner_triples(1700 + thread, 7))
+    broadcast_fma(case, thread, 0, fp32)
+    broadcast_fma(case, thread, 1, bf16)
+
+
+# Unit-level FMA vectors, one per lane
+
+def fma_vector_rows(stride):
+    """Rows of a, b and c per opcode and format, from the lane FMA's vector file.
+
+    Only the operands and the negation flags are taken; the model computes
+    every result.
+    """
+    groups = {}
+    with open(FMA_VECTORS) as source:
+        lines = [line.split() for line in source if not line.startswith("//")]
+    for index, fields in enumerate(lines):
+        if index % stride:
+            continue
+        a, b, c, flags = (int(field, 16) for field in fields[:4])
+        op = {0: m.VFMA, 1: m.VFNMA, 2: m.VFMS, 3: m.VFNMS}[flags >> 1 & 3]
+        groups.setdefault((flags & 1, op), []).append((a, b, c))
+    rows = []
+    for (fmt, op), triples in sorted(groups.items()):
+        for start in range(0, len(triples) - 7, 8):
+            chunk = triples[start:start + 8]
+            rows.append((fmt, op, [[t[k] for t in chunk] for k in range(3)]))
+    return rows
+
+
+FMA_VECTOR_STRIDE = 2
+VECTOR_GROUPS = 10
+
+
+def fma_vector_section(case):
+    rng = case.rng
+    groups = fma_vector_rows(FMA_VECTOR_STRIDE)
+    for index, (fmt, op, abc) in enumerate(groups):
+        # Rotate each group across the lanes so that every lane sees every kind
+        turn = index % 8
+        groups[index] = (fmt, op, [row[turn:] + row[:turn] for row in abc])
+    for thread in (0, 1):
+        mine = groups[thread::2]
+        for start in range(0, len(mine), VECTOR_GROUPS):
+            batch = mine[start:start + VECTOR_GROUPS]
+            rows = [row for _, _, abc in batch for row in abc]
+            placed = load_rows(case, thread, rows)
+            for slot, (fmt, op, _) in enumerate(batch):
+                row_a, row_b, row_c = placed[3 * slot:3 * slot + 3]
+                base = 8 + 4 * (slot % 4)
+                case.op(thread, m.VMOV, vd=base, bsrc=1, row=row_a)
+                case.op(thread, m.VMOV, vd=base + 2, bsrc=1, row=row_c)
+                bsrc = rng.choice((0, 1))
+                if bsrc == 0:
+                    case.op(thread, m.VMOV, vd=base + 1, bsrc=1, row=row_b)
+                case.op(thread, op, fmt=fmt, vd=base + 3, va=base, vb=base + 1, vc=base + 2,
+                        bsrc=bsrc, row=row_b)
+                case.observe(thread, base + 3, reduce=False)
+        case.finish_thread(thread)
+
+
+# Reciprocals and reductions whose every operand bit matters
+
+def full_fp32(rng, low=1, high=253):
+    return rng.getrandbits(1) << 31 | rng.randrange(low, high + 1) << 23 | rng.getrandbits(23)
+
+
+RCP_FRACTIONS = [0x7FFFFF, 0x555555, 0x2AAAAA, 0x000400, 0x7FFBFF, 0x000001, 0x400000, 0x3FFFFF]
+
+
+def rcp_section(case, thread):
+    rng = case.rng
+    values = [rng.getrandbits(1) << 31 | rng.randrange(100, 154) << 23 | f for f in RCP_FRACTIONS]
+    values += fp_corners.RCP_BOUNDARY
+    while len(values) % 8 or len(values) < 96:
+        values.append(full_fp32(rng, 1, 252) if rng.random() < 0.3 else full_fp32(rng, 96, 158))
+    rng.shuffle(values)
+    rows = [values[i:i + 8] for i in range(0, len(values), 8)]
+    placed = load_rows(case, thread, rows)
+    for index, row in enumerate(placed):
+        vd, vc = rng.sample(range(8, 24), 2)
+        case.op(thread, m.VRCP, vd=vd, vc=vc, bsrc=1, row=row)
+        case.observe(thread, vd)
+        case.observe(thread, vc)
+        vb = rng.choice([r for r in range(8, 24) if r not in (vd, vc)])
+        case.op(thread, m.VMOV, vd=vb, bsrc=1, row=placed[(index + 1) % len(placed)])
+        case.op(thread, m.VRCP, vd=vd, vc=vc, vb=vb, bsrc=0)
+        case.observe(thread, vd)
+        case.observe(thread, vc)
+        case.op(thread, m.VRCP, rng.choice(values), vd=vd, vc=vc, bsrc=2)
+        case.observe(thread, vd)
+        case.op(thread, m.VRCP, vd=vd, vc=vc, bsrc=3, imm=rng.getrandbits(16))
+        case.observe(thread, vc)
+
+
+def redf_section(case, thread):
+    rng = case.rng
+    rows = fp_corners.redf_cancelling_rows(5300 + thread)
+    for start in range(0, len(rows), OPERAND_ROWS - 2):
+        placed = load_rows(case, thread, rows[start:start + OPERAND_ROWS - 2])
+        for row in placed:
+            # Reductions ignore fmt, so every value of it must give the FP32 sum
+            case.op(thread, m.VREDF, fmt=rng.randrange(4), bsrc=1, row=row)
+            case.op(thread, m.VMOV, vd=13, bsrc=1, row=row)
+            case.op(thread, m.VREDF, fmt=rng.randrange(4), bsrc=0, vb=13)
+            case.op(thread, m.MSET, vd=3, imm=rng.getrandbits(8))
+            case.op(thread, m.VREDF, fmt=rng.randrange(4), bsrc=1, row=row, pred=1, pm=3)
 
 
 # Integer, swizzle, compares, masks, dot products, seeds, illegal instructions
@@ -687,7 +854,42 @@ def build_int(case):
     case.ring_read(5)
     case.ring_write(5, 3)
     case.ring_read(5)
+
+    for thread in (0, 1):
+        seed_boundary_section(case, thread)
+        case.finish_thread(thread)
+    case.end_segment()
     case.final_registers()
+
+
+# Seeds at the edges of their ranges, in every lane
+
+SEED_BOUNDARIES = ((m.VEXP2S, fp_corners.EXP2_BOUNDARY), (m.VRCPS, fp_corners.RCP_BOUNDARY),
+                   (m.VLOG2S, fp_corners.LOG2_BOUNDARY))
+
+
+def seed_boundary_section(case, thread):
+    rng = case.rng
+    for op, values in SEED_BOUNDARIES:
+        for value in values:
+            vd = rng.randrange(24)
+            if value & 0xFFFF == 0 and rng.getrandbits(1):
+                case.op(thread, op, vd=vd, bsrc=3, imm=value >> 16)
+            else:
+                case.op(thread, op, value, vd=vd, bsrc=2)
+            case.observe(thread, vd)
+        count = len(values)
+        rows = [[values[(k + lane) % count] for lane in range(8)] for k in range(0, count, 3)]
+        placed = load_rows(case, thread, rows)
+        for row in placed:
+            vd = rng.randrange(24)
+            case.op(thread, op, vd=vd, bsrc=1, row=row)
+            case.observe(thread, vd)
+            vb = rng.randrange(24)
+            case.op(thread, m.VMOV, vd=vb, bsrc=1, row=row)
+            case.op(thread, m.VSWAP, vd=vb, vb=vb)
+            case.op(thread, op, vd=vd, vb=vb)
+            case.observe(thread, vd)
 
 
 # Predicated producers and dependent consumers at every distance
@@ -1173,15 +1375,30 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--out", default=CASES, help="folder for the case files")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in --out instead of writing them")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for name, build, seed in RUNS:
-        if args.runs and name not in args.runs:
-            continue
-        case = Case(name, random.Random(seed))
-        build(case)
-        case.write(args.out)
-        print(case.summary())
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = scratch if args.check else args.out
+        differ = 0
+        for name, build, seed in RUNS:
+            if args.runs and name not in args.runs:
+                continue
+            case = Case(name, random.Random(seed))
+            build(case)
+            case.write(folder)
+            print(case.summary())
+            if args.check:
+                for file in sorted(os.listdir(scratch)):
+                    written = os.path.join(scratch, file)
+                    kept = os.path.join(args.out, file)
+                    if not os.path.exists(kept) or not filecmp.cmp(written, kept, shallow=False):
+                        print("%s differs from the generator" % kept)
+                        differ += 1
+                    os.remove(written)
+    if differ:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

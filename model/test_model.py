@@ -7,6 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import conure_model as m  # noqa: E402
+import fp_corners  # noqa: E402
 
 
 def test_fp32_basic_products():
@@ -60,6 +61,34 @@ def test_zero_signs():
     assert m.fma32(0x00000000, 0x3F800000, 0x80000000) == 0x00000000
     # Cancellation of nonzero terms gives +0, also for VFNMS
     assert m.fma32(0x3F800000, 0x3F800000, 0xBF800000, 1, 1) == 0x00000000
+
+
+def test_fp32_far_sticky_bit():
+    # (1 + 2^-11) * (2 - 2^-10 + 2^-21) = 2 + 2^-32 lies a half unit above an
+    # even addend, and only the 2^-32 bit breaks the tie
+    assert m.fma32(0x3F801000, 0x3FFFE004, 0x4C000002) == 0x4C000003
+    assert m.fma32(0x3F801000, 0x3FFFE004, 0xCC000002, 0, 1) == 0x4C000003
+    assert m.fma32(0x3F800000, 0x40000000, 0x4C000002) == 0x4C000002
+
+
+def test_corner_families_hit_their_rounding_cases():
+    for frac in (23, 7):
+        triples = fp_corners.fma_corner_triples(11, frac)
+        assert len(triples) > 6 * (frac + 1)
+        distances = set()
+        for op, a, b, c in triples:
+            neg_prod, neg_c = m.NEGATIONS[op]
+            sign, magnitude, low = fp_corners.exact_sum(a, b, c, neg_prod, neg_c, frac)
+            bits = fp_corners.rounding_bits(magnitude, frac) if magnitude else None
+            if bits and bits[1] == 1 and len(bits[2]) == 1:
+                distances.add(bits[2][0])
+        assert set(range(1, 2 * frac + 1)) <= distances, sorted(distances)
+
+
+def test_factor_pairs():
+    assert fp_corners.prime_factors(2 ** 33 + 1) == [3, 3, 67, 683, 20857]
+    assert (2049, 4192257) in fp_corners.factor_pairs(2 ** 33 + 1, 24)
+    assert fp_corners.factor_pairs(2 ** 31 + 1, 24) == []
 
 
 def test_bf16_halves():

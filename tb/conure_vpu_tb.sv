@@ -4,10 +4,10 @@
 
 module conure_vpu_tb;
 
-  localparam int PROG_DEPTH = 16384;
-  localparam int RESULT_DEPTH = 4096;
-  localparam int LINE_DEPTH = 1024;
-  localparam int ROW_DEPTH = 2048;
+  localparam int PROG_DEPTH = 65536;
+  localparam int RESULT_DEPTH = 8192;
+  localparam int LINE_DEPTH = 8192;
+  localparam int ROW_DEPTH = 8192;
   localparam int RING_DEPTH = 256;
   localparam int SEGMENTS = 32;
   localparam int MARKS = 16;
@@ -187,6 +187,7 @@ module conure_vpu_tb;
   int          edges_high;
   bit          awaiting_exit;
   int          exit_edges;
+  longint      exit_cycle;
   int          reset_checks;
   logic        res_was_waiting;
   logic [32:0] res_previous;
@@ -486,6 +487,7 @@ module conure_vpu_tb;
         end
       end else if (iss_ready === 1'b1) begin
         exit_edges = edges_high;
+        exit_cycle = cycle;
         awaiting_exit = 1'b0;
         was_running = 1'b1;
         if (expect_first_take) begin
@@ -982,6 +984,74 @@ module conure_vpu_tb;
     finish_checks();
   endtask
 
+  // Read FMA_COUNT and return CYCLE_SNAP with the cycles that bound the read
+  task automatic snap_cycles(output logic [31:0] count, output logic [31:0] snap, output longint first,
+                             output longint last);
+    first = cycle;
+    ring_read(REG_FMA_COUNT, count);
+    last = cycle;
+    ring_read(REG_CYCLE_SNAP, snap);
+  endtask
+
+  task automatic run_int();
+    logic [3:0] others [6];
+    logic [31:0] count [2];
+    logic [31:0] snap [2];
+    logic [31:0] again;
+    logic [31:0] value;
+    longint first [2];
+    longint last [2];
+    longint low;
+    longint high;
+    bit err;
+    run_all_segments();
+
+    // Only an FMA_COUNT read may move CYCLE_SNAP
+    others = '{REG_ID, REG_CONTROL, REG_STATUS, REG_SCRATCH, REG_ERROR, REG_CYCLE_SNAP};
+    for (int round = 0; round < 2; round++) begin
+      snap_cycles(count[round], snap[round], first[round], last[round]);
+      $display("[%0t] CYCLE_SNAP %0d after an FMA_COUNT read between cycles %0d and %0d", $time,
+               snap[round], first[round] - exit_cycle, last[round] - exit_cycle);
+      // The snapshot counts from the cycle in which iss_ready was first seen
+      // high, give or take the two edges of sampling on either side.
+      low = first[round] - exit_cycle - 2;
+      high = last[round] - exit_cycle + 2;
+      if (longint'(snap[round]) < low || longint'(snap[round]) > high) begin
+        fail($sformatf("CYCLE_SNAP %0d outside the %0d to %0d cycles of the FMA_COUNT read", snap[round], low,
+                       high));
+      end
+      foreach (others[index]) begin
+        ring_read(others[index], value);
+        ring_access(1'b0, 4'(7 + index + 3 * round), 32'h0, err, value);
+        if (!err) begin
+          fail($sformatf("read of register %0d answered without err", 7 + index + 3 * round));
+        end
+        ring_read(REG_CYCLE_SNAP, again);
+        if (again !== snap[round]) begin
+          fail($sformatf("CYCLE_SNAP moved from %0d to %0d on a read of register %0d", snap[round], again,
+                         others[index]));
+        end
+      end
+      ring_read(REG_SCRATCH, value);
+      ring_write(REG_SCRATCH, value);
+      ring_read(REG_CYCLE_SNAP, again);
+      if (again !== snap[round]) begin
+        fail($sformatf("CYCLE_SNAP moved from %0d to %0d on a write of SCRATCH", snap[round], again));
+      end
+      repeat (300 + 700 * round) @(posedge clk);
+    end
+    if (count[1] !== count[0]) begin
+      fail($sformatf("FMA_COUNT moved from %0d to %0d with no instruction issued", count[0], count[1]));
+    end
+    low = first[1] - last[0];
+    high = last[1] - first[0];
+    if (longint'(32'(snap[1] - snap[0])) < low || longint'(32'(snap[1] - snap[0])) > high) begin
+      fail($sformatf("CYCLE_SNAP advanced %0d cycles between FMA_COUNT reads %0d to %0d cycles apart",
+                     32'(snap[1] - snap[0]), low, high));
+    end
+    finish_checks();
+  endtask
+
   task automatic wait_thread_results(input int thread, input int s);
     while (segment_results[thread] < result_end[thread][s] - result_first(thread, s) || !segment_done[thread]) begin
       @(posedge clk);
@@ -1210,6 +1280,7 @@ module conure_vpu_tb;
     edges_high = 0;
     awaiting_exit = 1'b0;
     exit_edges = 0;
+    exit_cycle = 0;
     reset_checks = 0;
     res_was_waiting = 1'b0;
     res_previous = '0;
@@ -1280,6 +1351,7 @@ module conure_vpu_tb;
 
     case (test)
       "workload": run_workload();
+      "int": run_int();
       "scratchpad": run_scratchpad();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/tb
+out=${BENCH_OUT:-$root/build/tb}
 runs=(workload fp int predication scratchpad core_reset ring_reset backpressure threads shift)
 cd "$root"
 mkdir -p "$out/logs"
