@@ -22,9 +22,8 @@ module fakeregfile_64x64 (
   end
 
   // Read the addressed word
-  // The collision test assumes that both clocks rise together, as they do in the partition.
-  // A read of the word being written returns unknown data, because the macro gives no
-  // guarantee for it.
+  // A read of the word that is written at the same edge returns x, so that nothing can depend
+  // on it. The test assumes that both clocks rise together, as they do in the partition.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && raddr_in == waddr_in) begin

@@ -74,6 +74,11 @@ module vpu_pair #(
   logic        write_enable;
   logic [5:0]  write_address;
   logic [1:0]  write_lanes;
+  logic        rf_read_a;
+  logic        rf_read_b;
+  logic        rf_read_c;
+  logic        rf_write;
+  logic [63:0] rf_mask;
 
   logic [9:0]  select_a0;
   logic [4:0]  select_b0;
@@ -228,36 +233,43 @@ module vpu_pair #(
   );
 
   // Read and write the three register file copies
+  // The macros are not on the chains, so they stay idle while the scan enable is set.
+  assign rf_read_a = read_enable_a && !scan_en_q;
+  assign rf_read_b = read_enable_b && !scan_en_q;
+  assign rf_read_c = read_enable_c && !scan_en_q;
+  assign rf_write = write_enable && !scan_en_q;
+  assign rf_mask = {{32{write_lanes[1]}}, {32{write_lanes[0]}}};
+
   vpu_rf_ram u_rf_a (
     .clk           (clk),
-    .read_enable   (read_enable_a),
+    .read_enable   (rf_read_a),
     .read_address  ({uop_thread_q, uop_ra_q}),
     .read_data     (rf_a),
-    .write_enable  (write_enable),
+    .write_enable  (rf_write),
     .write_address (write_address),
-    .write_mask    ({{32{write_lanes[1]}}, {32{write_lanes[0]}}}),
+    .write_mask    (rf_mask),
     .write_data    ({result1, result0})
   );
 
   vpu_rf_ram u_rf_b (
     .clk           (clk),
-    .read_enable   (read_enable_b),
+    .read_enable   (rf_read_b),
     .read_address  ({uop_thread_q, uop_rb_q}),
     .read_data     (rf_b),
-    .write_enable  (write_enable),
+    .write_enable  (rf_write),
     .write_address (write_address),
-    .write_mask    ({{32{write_lanes[1]}}, {32{write_lanes[0]}}}),
+    .write_mask    (rf_mask),
     .write_data    ({result1, result0})
   );
 
   vpu_rf_ram u_rf_c (
     .clk           (clk),
-    .read_enable   (read_enable_c),
+    .read_enable   (rf_read_c),
     .read_address  ({uop_thread_q, uop_rc_q}),
     .read_data     (rf_c),
-    .write_enable  (write_enable),
+    .write_enable  (rf_write),
     .write_address (write_address),
-    .write_mask    ({{32{write_lanes[1]}}, {32{write_lanes[0]}}}),
+    .write_mask    (rf_mask),
     .write_data    ({result1, result0})
   );
 

@@ -103,6 +103,9 @@ module vpu_pair_ctrl (
   logic        cross_a0;
   logic        take_a0;
   logic        take_a1;
+  logic [9:0]  next_select_a0;
+  logic [7:0]  next_select_c0;
+  logic [6:0]  next_select_c1;
 
   logic        data_clk;
   logic        s2_fma;
@@ -152,12 +155,12 @@ module vpu_pair_ctrl (
   assign is_seed = uop_op >= 6'h30 && uop_op <= 6'h32;
   assign is_store = uop_op == 6'h3B;
 
-  // Supply the constants of FMUL, FADD and FSUB
+  // Supply the constants of FMUL, FADD, FSUB and PSUMF
   // These replace the operand whatever its select says, so the instruction's
   // immediate stays free for the other operand.
-  assign force_one_b = uop_op == 6'h08 || uop_op == 6'h0A;
+  assign force_one_b = uop_op == 6'h05 || uop_op == 6'h08 || uop_op == 6'h0A;
   assign force_zero_c = uop_op == 6'h07;
-  assign one = uop_fmt == 2'd1 ? 32'h3F80_3F80 : 32'h3F80_0000;
+  assign one = uop_fmt == 2'd1 && !is_psumf ? 32'h3F80_3F80 : 32'h3F80_0000;
   assign minus_zero = uop_fmt == 2'd1 ? 32'h8000_8000 : 32'h8000_0000;
 
   // Find the operands in use
@@ -177,12 +180,33 @@ module vpu_pair_ctrl (
   assign source_c = force_zero_c ? 5'b10000 : source_of(uop_sel_c);
 
   // Route the partial sums across the lanes
-  // PSUMF feeds A of lane 1 into A of lane 0 and A of lane 0 into C of lane 0,
-  // PSUMI feeds each lane's A into its own C, and an inactive lane gives a zero.
+  // PSUMF feeds A of lane 1 into A of lane 0 and A of lane 0 into C of lane 0. PSUMI feeds
+  // each lane's A into its own C. An inactive lane gives -0 to PSUMF and 0 to PSUMI.
   assign psum = is_psumf || is_psumi;
   assign cross_a0 = is_psumf && uop_mask[1];
   assign take_a0 = psum && uop_mask[0];
   assign take_a1 = is_psumi && uop_mask[1];
+
+  // Lane 0 A takes its own five sources, lane 1's RF, R, WB and row, or -0
+  assign next_select_a0[3:0] = source_a[3:0] & {4{!is_psumf}};
+  assign next_select_a0[4] = source_a[4] && (!is_psumf || uop_mask[1]);
+  assign next_select_a0[8:5] = source_a[3:0] & {4{cross_a0}};
+  assign next_select_a0[9] = is_psumf && !uop_mask[1];
+
+  // Lane 0 C takes its own five sources, A's RF word or fixed value, or -0
+  assign next_select_c0[0] = source_c[0] && !psum;
+  assign next_select_c0[3:1] = (source_c[3:1] & {3{!psum}}) | (source_a[3:1] & {3{take_a0}});
+  assign next_select_c0[4] = source_c[4] && !psum;
+  assign next_select_c0[5] = source_a[0] && take_a0;
+  assign next_select_c0[6] = source_a[4] && take_a0;
+  assign next_select_c0[7] = is_psumf && !uop_mask[0];
+
+  // Lane 1 C takes its own five sources, or A's RF word or fixed value
+  assign next_select_c1[0] = source_c[0] && !is_psumi;
+  assign next_select_c1[3:1] = (source_c[3:1] & {3{!is_psumi}}) | (source_a[3:1] & {3{take_a1}});
+  assign next_select_c1[4] = source_c[4] && !is_psumi;
+  assign next_select_c1[5] = source_a[0] && take_a1;
+  assign next_select_c1[6] = source_a[4] && take_a1;
 
   // Register the decoded micro-op
   always_ff @(posedge clk) begin
@@ -230,9 +254,9 @@ module vpu_pair_ctrl (
     fixed_c <= force_zero_c ? minus_zero : fixed_of(uop_sel_c, uop_imm, uop_scalar);
     s2_select_b <= source_b;
     s2_select_a1 <= source_a;
-    s2_select_a0 <= {is_psumf && !uop_mask[1], source_a[3:0] & {4{cross_a0}}, source_a[4] && (!is_psumf || uop_mask[1]), source_a[3:0] & {4{!is_psumf}}};
-    s2_select_c0 <= {is_psumf && !uop_mask[0], source_a[4] && take_a0, source_a[0] && take_a0, source_c[4] && !psum, (source_c[3:1] & {3{!psum}}) | (source_a[3:1] & {3{take_a0}}), source_c[0] && !psum};
-    s2_select_c1 <= {source_a[4] && take_a1, source_a[0] && take_a1, source_c[4] && !is_psumi, (source_c[3:1] & {3{!is_psumi}}) | (source_a[3:1] & {3{take_a1}}), source_c[0] && !is_psumi};
+    s2_select_a0 <= next_select_a0;
+    s2_select_c0 <= next_select_c0;
+    s2_select_c1 <= next_select_c1;
   end
 
   // Take the row slice only when it arrived
