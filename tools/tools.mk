@@ -13,6 +13,9 @@ PNR = laypnr -exit -no_splash -threads $(THREADS)
 # named by the next word (--run-record)
 PNR_RECORD = laypnr -exit -no_splash -threads $(THREADS) --run-record
 
-# Simulation and equivalence
+# Simulation
 SIMULATE = poppy sim
-EQUIVALENCE = eqcheck --config
+
+# Equivalence of a level's netlist to its RTL, by eqcheck with the job in
+# equivalence.yaml
+EQUIVALENCE = tools/equivalence.sh
