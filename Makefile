@@ -9,19 +9,24 @@ CORNERS := SS TT FF
 RTL := $(wildcard rtl/*.sv)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-# Stages after synthesis, each reading the database of the one before it.
-# Clock tree, routing and finishing will follow place in this list.
-STAGES := floorplan power_grid scan_swap global_place scan_stitch place
+# Stages after synthesis, each reading the database of the one before it
+STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route eco eco_test finish
 previous_floorplan := synth.v
 previous_power_grid := floorplan.odb
 previous_scan_swap := power_grid.odb
 previous_global_place := scan_swap.odb
 previous_scan_stitch := global_place.odb
 previous_place := scan_stitch.odb
+previous_cts := place.odb
+previous_route := cts.odb
+previous_eco := route.odb
+previous_eco_test := eco.odb
+previous_finish := eco_test.odb
+TIMED_STAGES := cts route eco eco_test finish
 
-.PHONY: all synth place images ci-flow check-floorplan signoff-early FORCE
+.PHONY: all synth place cts route gds views handoff images reports ci ci-flow ci-equivalence ci-top-synth check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
-all: place images
+all: handoff images reports
 
 # A stage runs again only when the content of its inputs changes, not their
 # dates. Each stage keeps the md5 sums of its inputs in a stamp, which is
@@ -32,7 +37,14 @@ FORCE:
 
 # Inputs of every stage of a level, and the scripts of one stage
 level_inputs = flow/$(1).cfg.tcl flow/libs.tcl flow/setup.tcl $(wildcard constraints/$(1)_*.sdc)
-stage_scripts = flow/$(2).tcl $(wildcard flow/$(1)_$(2).tcl) $(if $(filter power_grid,$(2)),flow/$(1)_grid.tcl)
+stage_scripts = flow/$(2).tcl $(wildcard flow/$(1)_$(2).tcl) $(if $(filter power_grid,$(2)),flow/$(1)_grid.tcl) \
+	$(if $(filter $(TIMED_STAGES),$(2)),flow/report.tcl) $(if $(filter eco_test,$(2)),flow/eco.tcl)
+
+# Files of a level that the GDS merge reads, listed by the flow's settings.
+# The merge needs a Python with KLayout's module.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+level_list = $(shell echo 'source flow/$(1).cfg.tcl; source flow/libs.tcl; puts [join [$(2)]]' | tclsh)
 
 # One stage of one level: level, stage, extra inputs
 define stage_rule
@@ -55,6 +67,42 @@ $(FLOW)/$(1)/synth.v: $(FLOW)/$(1)/synth.md5
 
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(1),$(stage),$(if $(filter floorplan,$(stage)),$(2)))))
 $(FLOW)/$(1)/place.def: $(FLOW)/$(1)/place.odb
+$(FLOW)/$(1)/finish.def $(FLOW)/$(1)/finish.v $(FLOW)/$(1)/finish.spef: $(FLOW)/$(1)/finish.odb
+
+# GDS: the kit's cells, empty fake memories and the hardened blocks' GDS
+$(FLOW)/$(1)/$(1).gds: $(FLOW)/$(1)/finish.def scripts/merge_gds.py flow/$(1).cfg.tcl flow/libs.tcl $(3)
+	@echo "gds: $(1)"
+	@$$(PYTHON_EXE) scripts/merge_gds.py --def $$< --top $(1) --tech $(PLATFORM)/KLayout/asap7.lyt \
+		$$(foreach file,$$(call level_list,$(1),lef_files),--lef $$(file)) \
+		$$(foreach file,$$(call level_list,$(1),gds_files),--gds $$(file)) \
+		$(foreach block,$(3),--block $(notdir $(basename $(block)))=$(block)) \
+		--allow-empty 'fake.*' --out $$@ > $(FLOW)/$(1)/gds.log 2>&1 || (tail -20 $(FLOW)/$(1)/gds.log; exit 1)
+	@grep "^merge_gds: wrote\|stays empty" $(FLOW)/$(1)/gds.log
+
+# Clock insertion delay and skew by domain on the finished level
+$(FLOW)/$(1)/clock_report.log: $(FLOW)/$(1)/finish.odb $(FLOW)/$(1)/finish.spef scripts/clock_report.tcl flow/report.tcl $(4)
+	@echo "clock report: $(1)"
+	@LEVEL=$(1) STAGE_IN=$$< PARASITICS=$(FLOW)/$(1)/finish.spef $(if $(4),INNER_REPORT=$(4)) \
+		$$(PNR) scripts/clock_report.tcl > $$@.new 2>&1 || (tail -20 $$@.new; exit 1)
+	@mv $$@.new $$@
+	@grep "^clock_report:" $$@
+
+# Worst setup and hold of the finished level, one session for each mode and
+# corner
+$(FLOW)/$(1)/timing_%.log: $(FLOW)/$(1)/finish.odb $(FLOW)/$(1)/finish.spef scripts/mode_timing.tcl $(call level_inputs,$(1))
+	@LEVEL=$(1) STAGE_IN=$$< PARASITICS=$(FLOW)/$(1)/finish.spef MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+		$$(PNR) scripts/mode_timing.tcl > $$@.new 2>&1 || (tail -20 $$@.new; exit 1)
+	@mv $$@.new $$@
+	@grep "^timing:" $$@
+
+# Picture of the routed level
+runs/$(1)_route.png: $(FLOW)/$(1)/finish.def flow/route_image.tcl flow/$(1).cfg.tcl
+	@echo "routed picture: $(1)"
+	@mkdir -p runs
+	@LEVEL=$(1) STAGE_IN=$$< STAGE_OUT=$$@ $(PICTURE) flow/route_image.tcl > $(FLOW)/$(1)/route_image.log 2>&1
+
+$(1)-reports: $(FLOW)/$(1)/clock_report.log $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW)/$(1)/timing_$(mode)_$(corner).log))
+.PHONY: $(1)-reports
 
 # Constraint, macro and supply checks in every mode, after the scan stitch
 $(FLOW)/$(1)/check_%.json: $(FLOW)/$(1)/scan_stitch.odb flow/check.tcl tools/hooks/run_checks.tcl
@@ -77,37 +125,194 @@ runs/$(1)_place.png: $(FLOW)/$(1)/place.def flow/image.tcl flow/$(1).cfg.tcl
 
 $(1)-synth: $(FLOW)/$(1)/synth.v
 $(1)-place: $(FLOW)/$(1)/place.odb
+$(1)-cts: $(FLOW)/$(1)/cts.odb
+$(1)-route: $(FLOW)/$(1)/eco_test.odb
+$(1)-gds: $(FLOW)/$(1)/$(1).gds
 $(1)-check: $(foreach mode,$(MODES),$(FLOW)/$(1)/check_$(mode).json) $(FLOW)/$(1)/check_floorplan.log
-.PHONY: $(1)-synth $(1)-place $(1)-check
+.PHONY: $(1)-synth $(1)-place $(1)-check $(1)-cts $(1)-route $(1)-gds
 endef
 
-# The top places the partition as a hard macro, from its abstract and its
-# timing views
+# The top places the partition as a hard macro, from the abstract and the
+# timing views of the finished partition, and merges its GDS
+HANDOFF := build/handoff
 PAIR_VIEWS := $(FLOW)/vpu_pair/views/vpu_pair.lef $(foreach corner,$(CORNERS),$(FLOW)/vpu_pair/views/vpu_pair_$(corner).lib)
-$(eval $(call level_rules,vpu_pair,))
-$(eval $(call level_rules,conure_vpu,$(PAIR_VIEWS)))
+$(eval $(call level_rules,vpu_pair,,,))
+$(eval $(call level_rules,conure_vpu,$(PAIR_VIEWS),$(FLOW)/vpu_pair/vpu_pair.gds,$(FLOW)/vpu_pair/clock_report.log))
 
-# Partition views, one corner a session
-$(FLOW)/vpu_pair/views.md5: $(FLOW)/vpu_pair/place.odb flow/abstract.tcl $(call level_inputs,vpu_pair) FORCE
+# Partition views from the routed layout and its parasitics, one corner a
+# session
+$(FLOW)/vpu_pair/views.md5: $(FLOW)/vpu_pair/finish.odb $(FLOW)/vpu_pair/finish.spef flow/abstract.tcl $(call level_inputs,vpu_pair) FORCE
 	@$(STAMP)
 $(PAIR_VIEWS) &: $(FLOW)/vpu_pair/views.md5
 	@echo "views: vpu_pair"
 	@mkdir -p $(FLOW)/vpu_pair/views
 	@for corner in $(CORNERS); do \
-		LEVEL=vpu_pair CORNER=$$corner STAGE_IN=$(FLOW)/vpu_pair/place.odb STAGE_OUT=$(FLOW)/vpu_pair/views \
-		$(PNR) flow/abstract.tcl > $(FLOW)/vpu_pair/views/$$corner.log 2>&1 || exit 1; \
+		LEVEL=vpu_pair CORNER=$$corner STAGE_IN=$(FLOW)/vpu_pair/finish.odb PARASITICS=$(FLOW)/vpu_pair/finish.spef \
+		STAGE_OUT=$(FLOW)/vpu_pair/views $(PNR) flow/abstract.tcl > $(FLOW)/vpu_pair/views/$$corner.log 2>&1 || exit 1; \
 	done
+
+# Hand-off of each level: GDS, scan-inserted netlist, parasitics and the
+# constraints of every mode, and the partition's abstract and timing views
+define copy_rule
+$(1): $(2)
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+endef
+handoff_sources = $(FLOW)/$(1)/$(1).gds $(FLOW)/$(1)/finish.v $(FLOW)/$(1)/finish.spef \
+	$(wildcard constraints/$(1)_*.sdc) $(if $(filter vpu_pair,$(1)),$(PAIR_VIEWS))
+handoff_name = $(HANDOFF)/$(1)/$(patsubst finish.%,$(1).%,$(notdir $(2)))
+handoff_files = $(foreach source,$(call handoff_sources,$(1)),$(call handoff_name,$(1),$(source)))
+$(foreach level,$(LEVELS),$(foreach source,$(call handoff_sources,$(level)),\
+	$(eval $(call copy_rule,$(call handoff_name,$(level),$(source)),$(source)))))
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 place: $(foreach level,$(LEVELS),$(level)-place)
-images: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+cts: $(foreach level,$(LEVELS),$(level)-cts)
+route: $(foreach level,$(LEVELS),$(level)-route)
+gds: $(foreach level,$(LEVELS),$(level)-gds)
+views: $(PAIR_VIEWS)
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+reports: $(foreach level,$(LEVELS),$(level)-reports)
+images: $(foreach level,$(LEVELS),runs/$(level)_place.png runs/$(level)_route.png)
 check-floorplan: $(foreach level,$(LEVELS),$(FLOW)/$(level)/check_floorplan.log)
 
 # CI: the partition through global placement and the scan stitch, checked
 # in every mode, then legalized for the floorplan and scan check
 ci-flow: vpu_pair-check
 
+# Netlist of a placed level, written from its database
+$(FLOW)/%/place.v: $(FLOW)/%/place.odb flow/netlist.tcl
+	@echo "netlist: $*"
+	@LEVEL=$* STAGE_IN=$< STAGE_OUT=$@ $(PNR) flow/netlist.tcl > $(FLOW)/$*/netlist.log 2>&1 || \
+		(tail -20 $(FLOW)/$*/netlist.log; exit 1)
+
+# CI: the placed partition netlist proved equal to its RTL, with the scan
+# enable held off and the scan outputs, which the RTL ties low, left out
+ci-equivalence: $(FLOW)/vpu_pair/place.v
+	@$(EQUIVALENCE) --hold scan_en=0 --remove scan_out vpu_pair $< build/ci/equivalence
+
+# CI: the top synthesized with its partitions as black boxes and without
+# their views, so that its constraints are judged early without a partition
+# layout
+CI_TOP := build/ci/conure_vpu_synth
+ci-top-synth: $(RTL) $(wildcard constraints/conure_vpu_*.sdc) flow/conure_vpu.cfg.tcl flow/libs.tcl tools/synthesize.tcl
+	@mkdir -p $(CI_TOP)
+	@echo "synthesis: conure_vpu, partitions as black boxes"
+	@BLACK_BOX_PARTITIONS=1 $(SYNTHESIZE) conure_vpu $(CI_TOP) > $(CI_TOP)/synth.log 2>&1 || (tail -20 $(CI_TOP)/synth.log; exit 1)
+
+# CI: every check of tests/ci.sh
+ci:
+	@tests/ci.sh
+
 # Early sign-off of each placed level: constraints and taps, before routing
 signoff-early: $(foreach level,$(LEVELS),$(FLOW)/$(level)/place.def)
 	signoff run signoff/vpu_pair.toml --early $(FLOW)/vpu_pair/place.def
 	signoff run signoff/conure_vpu.toml --early $(FLOW)/conure_vpu/place.def
+
+# Netlist checks and targets that sign-off does not measure: chain
+# definitions, scan shift and capture, four-state reset, flat timing, and
+# area and clock targets. Each runs on the latest stage of each level that
+# has a database, or on STAGE (both levels), PAIR_STAGE or TOP_STAGE. None
+# of them starts a flow stage.
+VERIFY := build/verify
+VERIFY_STAGES := place cts route eco finish
+TREE_STAGES := cts route eco finish
+latest_stage = $(lastword $(foreach stage,$(VERIFY_STAGES),$(if $(wildcard $(FLOW)/$(1)/$(stage).odb),$(stage))))
+PAIR_STAGE ?= $(or $(STAGE),$(call latest_stage,vpu_pair))
+TOP_STAGE ?= $(or $(STAGE),$(call latest_stage,conure_vpu))
+PAIR_NETLIST := $(VERIFY)/netlist/vpu_pair.$(PAIR_STAGE).v
+TOP_NETLIST := $(VERIFY)/netlist/conure_vpu.$(TOP_STAGE).v
+CHAIN_DEFS := $(HANDOFF)/scan_chains.json
+SEED ?= 1
+VERIFY_TARGETS := chain-defs scan-sim scan-sim-bad xsim xsim-bad flat-timing targets
+.PHONY: $(VERIFY_TARGETS) verify-stages
+.PRECIOUS: $(VERIFY)/netlist/%.md5 $(VERIFY)/netlist/%.v $(VERIFY)/parasitics/%.spef
+$(VERIFY_TARGETS) $(CHAIN_DEFS): THREADS := 4
+$(VERIFY)/netlist/%.v: THREADS := 4
+$(VERIFY)/parasitics/%.spef: THREADS := 4
+
+verify-stages:
+	@test -n "$(PAIR_STAGE)" -a -n "$(TOP_STAGE)" || (echo "verify: no placed database of both levels"; exit 1)
+	@echo "verify: vpu_pair at $(PAIR_STAGE), conure_vpu at $(TOP_STAGE)"
+
+# A level's database at one stage, stamped by content (% is LEVEL.STAGE)
+verify_database = $(FLOW)/$(word 1,$(subst ., ,$(1)))/$(word 2,$(subst ., ,$(1))).odb
+$(VERIFY)/netlist/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(call verify_database,$*) > $@.new || (rm -f $@.new; exit 1)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Netlist of a level at a stage: the finished netlist as written, or one
+# written from the stage's database
+$(VERIFY)/netlist/%.v: $(VERIFY)/netlist/%.md5 scripts/stage_netlist.tcl
+	@echo "verify: netlist $*"
+	@if [ "$(word 2,$(subst ., ,$*))" = finish ]; then cp $(FLOW)/$(subst .,/,$*).v $@; else \
+		LEVEL=$(word 1,$(subst ., ,$*)) STAGE_IN=$(call verify_database,$*) STAGE_OUT=$@ \
+		$(PNR) scripts/stage_netlist.tcl > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); exit 1); fi
+
+# Parasitics of a level at a stage: extracted after the finish, estimated
+# from placement before it
+$(VERIFY)/parasitics/%.spef: $(VERIFY)/netlist/%.md5 scripts/estimate_parasitics.tcl
+	@mkdir -p $(@D)
+	@if [ "$(word 2,$(subst ., ,$*))" = finish ]; then cp $(FLOW)/$(subst .,/,$*).spef $@; else \
+		LEVEL=$(word 1,$(subst ., ,$*)) STAGE_IN=$(call verify_database,$*) STAGE_OUT=$@ \
+		$(PNR) scripts/estimate_parasitics.tcl > $(@:.spef=.log) 2>&1 || (tail -20 $(@:.spef=.log); exit 1); fi
+
+# Chain and phase definitions, traced in both netlists; chain-defs also
+# refreshes the committed copy
+$(CHAIN_DEFS): $(PAIR_NETLIST) $(TOP_NETLIST) scripts/chain_defs.py scripts/gate_netlist.py
+	@python3 scripts/chain_defs.py --top $(TOP_NETLIST) --partition $(PAIR_NETLIST) \
+		--top-chains $(FLOW)/conure_vpu/scan_stitch.chains --partition-chains $(FLOW)/vpu_pair/scan_stitch.chains \
+		--json $@ --rst $(HANDOFF)/scan_chains.rst > $(VERIFY)/chain_defs.log 2>&1; \
+		status=$$?; grep -v "^chain_defs: scan_in" $(VERIFY)/chain_defs.log; \
+		if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+chain-defs: verify-stages $(CHAIN_DEFS)
+	@cp $(HANDOFF)/scan_chains.rst doc/scan_chains.rst
+	@echo "chain_defs: copied $(HANDOFF)/scan_chains.rst to doc/scan_chains.rst"
+
+# Scan shift and capture through every chain, on the partition alone and on
+# the top with four partitions; scan-sim-bad swaps two flops and must fail
+scan-sim: verify-stages $(CHAIN_DEFS)
+	@SEED=$(SEED) tests/scan/run.sh $(TOP_NETLIST) $(PAIR_NETLIST) $(CHAIN_DEFS) $(VERIFY)/scan
+scan-sim-bad: verify-stages $(CHAIN_DEFS)
+	@SEED=$(SEED) tests/scan/run.sh $(TOP_NETLIST) $(PAIR_NETLIST) $(CHAIN_DEFS) $(VERIFY)/scan_bad --bad
+
+# Four-state reset check; xsim-bad keeps one valid register out of reset
+# and must fail
+xsim: verify-stages $(PAIR_NETLIST) $(TOP_NETLIST)
+	@SEED=$(SEED) tests/xsim/run.sh $(TOP_NETLIST) $(PAIR_NETLIST) $(VERIFY)/xsim
+xsim-bad: verify-stages $(PAIR_NETLIST) $(TOP_NETLIST)
+	@SEED=$(SEED) tests/xsim/run.sh $(TOP_NETLIST) $(PAIR_NETLIST) $(VERIFY)/xsim_bad --bad
+
+# Flat timing of the top with four partitions, one session for each mode and
+# corner; clocks stay ideal until the top has a tree
+FLAT_CORNERS := SS FF
+PAIR_PARASITICS := $(VERIFY)/parasitics/vpu_pair.$(PAIR_STAGE).spef
+TOP_PARASITICS := $(VERIFY)/parasitics/conure_vpu.$(TOP_STAGE).spef
+flat-timing: verify-stages $(PAIR_NETLIST) $(TOP_NETLIST) $(PAIR_PARASITICS) $(TOP_PARASITICS) scripts/flat_timing.tcl
+	@mkdir -p $(VERIFY)/timing
+	@for mode in $(MODES); do for corner in $(FLAT_CORNERS); do \
+		MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(PAIR_NETLIST) \
+		TOP_PARASITICS=$(TOP_PARASITICS) PARTITION_PARASITICS=$(PAIR_PARASITICS) \
+		PARASITICS_SOURCE="$(if $(filter finish,$(PAIR_STAGE)),extracted,estimated from placement) for vpu_pair at $(PAIR_STAGE), $(if $(filter finish,$(TOP_STAGE)),extracted,estimated from placement) for conure_vpu at $(TOP_STAGE)" \
+		CLOCKS=$(if $(filter $(TREE_STAGES),$(TOP_STAGE)),propagated,ideal) \
+		$(PNR) scripts/flat_timing.tcl > $(VERIFY)/timing/flat_$${mode}_$${corner}.log 2>&1 || \
+		{ tail -20 $(VERIFY)/timing/flat_$${mode}_$${corner}.log; exit 1; }; \
+		grep "^flat_timing: $$mode \+$$corner setup" $(VERIFY)/timing/flat_$${mode}_$${corner}.log; \
+	done; done
+	@grep -h "^flat_timing: func SS, clocks" $(VERIFY)/timing/flat_func_SS.log
+
+# Area and clock targets of each level, the partition first, whose clock
+# latencies the top adds to its pins
+targets: verify-stages
+	@mkdir -p $(VERIFY)/targets
+	@status=0; \
+	for level in vpu_pair conure_vpu; do \
+		stage=$$([ $$level = vpu_pair ] && echo $(PAIR_STAGE) || echo $(TOP_STAGE)); \
+		inner=$$([ $$level = conure_vpu ] && echo $(VERIFY)/targets/vpu_pair.log); \
+		LEVEL=$$level STAGE_IN=$(FLOW)/$$level/$$stage.odb INNER=$$inner \
+		PARASITICS=$$([ $$stage = finish ] && echo $(FLOW)/$$level/finish.spef) \
+		$(PNR) scripts/targets.tcl > $(VERIFY)/targets/$$level.log.new 2>&1 || status=1; \
+		mv $(VERIFY)/targets/$$level.log.new $(VERIFY)/targets/$$level.log; \
+		grep "^targets:" $(VERIFY)/targets/$$level.log; \
+	done; exit $$status

@@ -12,6 +12,7 @@ foreach file [liberty_files $corner] {
     read_liberty $file
 }
 read_db $::env(STAGE_IN)
+read_spef $::env(PARASITICS)
 
 # Time without port drivers, whose delay the view would add to every arc,
 # and without derates, which the top applies to the view as a whole. The
@@ -27,10 +28,10 @@ foreach line $lines {
     }
 }
 close $view_sdc
+set ::clock_tree_built 1
 read_sdc $out_dir/${design}_$corner.sdc
+set_propagated_clock [all_clocks]
 unset_timing_derate
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 # Write the timing view, and the abstract once
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib

@@ -33,7 +33,7 @@ set macro_halo 1.0
 set min_row_width 18.0
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
-set pin_spacing 1
+set pin_spacing 2
 set top_routing_layer M7
 
 # Power grid
@@ -56,5 +56,31 @@ set place_density 0.60
 # Detailed placement
 set max_displacement 40
 
+# Clock tree
+# The scratchpad banks are clocked from an early tap of the top's own tree,
+# ahead of the registers that drive them at FF, so that their inputs need
+# few hold buffers.
+set repair_corners {SS FF}
+set clock_wire_layer M5
+set clock_max_skew 40
+set macro_clock_pins {clk}
+set macro_clock_lead 60
+set macro_clock_buffer BUFx6f_ASAP7_75t_R
+set setup_margin 5
+set hold_margin 5
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+# Routing
+set eco_rounds 3
+set route_retries 2
+set signal_layers M2-M7
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+
+# Finish
+# Each threshold flavour needs fillers of its own implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Picture
 set image_width 2000
+set route_image_width 860

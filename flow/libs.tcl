@@ -14,12 +14,22 @@ proc liberty_files {corner} {
     foreach master $macro_masters {
         lappend files $lib_dir/$master.lib
     }
-    if {[info exists ::hard_macros]} {
+    if {[info exists ::hard_macros] && ![info exists ::env(BLACK_BOX_PARTITIONS)]} {
         foreach master $::hard_macros {
             lappend files $::hard_macro_views/${master}_$corner.lib
         }
     }
     return $files
+}
+
+# Read the Liberty files of several corners, each under its own name
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [liberty_files $corner] {
+            read_liberty -corner $corner $file
+        }
+    }
 }
 
 # Return the LEF files, technology first
@@ -32,12 +42,18 @@ proc lef_files {} {
     foreach master $macro_masters {
         lappend files $platform/lef/$master.lef
     }
-    if {[info exists ::hard_macros]} {
+    if {[info exists ::hard_macros] && ![info exists ::env(BLACK_BOX_PARTITIONS)]} {
         foreach master $::hard_macros {
             lappend files $::hard_macro_views/$master.lef
         }
     }
     return $files
+}
+
+# Return the kit's GDS files of the cells' threshold flavours
+proc gds_files {} {
+    global platform vt_flavors
+    return [lmap flavor $vt_flavors {string cat $platform/gds/asap7sc7p5t_28_${flavor}_220121a.gds}]
 }
 
 # Return the RTL sources of the level, without the simulation models of macros

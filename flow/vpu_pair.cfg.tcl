@@ -45,10 +45,35 @@ set sync_first_stage {*.stage\[0\]*}
 set scan_output_gate ""
 
 # Global placement
-set place_density 0.68
+set place_density 0.52
 
 # Detailed placement
 set max_displacement 20
 
+# Clock tree
+# Each register file is clocked from a buffer of its own, at the latency of
+# the registers that drive it.
+set repair_corners {SS FF}
+set clock_wire_layer M5
+set clock_max_skew 30
+set macro_clock_pins {rclk wclk}
+set macro_clock_lead 0
+set macro_clock_buffer BUFx6f_ASAP7_75t_R
+set setup_margin 5
+set hold_margin 8
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+# Routing
+set eco_rounds 3
+set route_retries 2
+set signal_layers M2-M5
+set layer_adjustments {M2 0.2 M3 0.1 M4 0.1 M5 0.1}
+
+# Finish
+# Each threshold flavour needs fillers of its own implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Picture
 set image_width 400
+set route_image_width 300

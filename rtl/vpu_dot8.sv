@@ -71,6 +71,7 @@ module vpu_dot8 #(
       logic signed [15:0] product_high;
 
       // Accumulate the low byte in the first stage
+      // TDOT8 issues a DOT8 every cycle, so each stage still needs a multiplier of its own.
       always_ff @(posedge first_clk) begin
         partial <= c + {{16{product_low[15]}}, product_low};
         a_high_q <= a_high;

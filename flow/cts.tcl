@@ -1,0 +1,247 @@
+# Clock tree
+
+set level $::env(LEVEL)
+source flow/$level.cfg.tcl
+source flow/libs.tcl
+source flow/report.tcl
+read_corner_libraries $repair_corners
+read_db $::env(STAGE_IN)
+read_sdc constraints/${design}_$flow_mode.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Return the clock root above a net (the first clock gate or port, through
+# buffers and inverters) and the number of inverters passed on the way
+proc clock_root {net} {
+    set inverters 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list "port [$bterm getName]" $inverters]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list none $inverters]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            return [list [$inst getName] $inverters]
+        }
+        if {[string match INV* $master] || [string match CKINV* $master]} {
+            incr inverters
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return [list none $inverters]
+}
+
+# Take the macros' clock pins off the tree, keeping their roots and the
+# registers that start the shortest paths into their inputs
+set held {}
+set macro_drivers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+        continue
+    }
+    set name [$inst getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    with_output_to_variable text {
+        report_checks -path_delay min -to $inputs -group_path_count 100000 -endpoint_path_count 2 -format summary
+    }
+    set drivers {}
+    foreach line [split $text \n] {
+        set start [lindex $line 0]
+        set cell [file dirname $start]
+        if {[string match */* $start] && [llength [get_pins -quiet $cell/CLK]]} {
+            dict set drivers $cell/CLK 1
+        }
+    }
+    if {![dict size $drivers]} {
+        error "cts: no register starts a path into $name"
+    }
+    dict set macro_drivers $name $drivers
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            lappend held $iterm [lindex [clock_root [$iterm getNet]] 0]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [expr {[llength $held] / 2}] macro clock pins held off the tree"
+
+# Build the tree with bounded skew
+clock_tree_synthesis -max_skew $clock_max_skew
+
+# Build trees behind the gates that the builder takes as sinks, such as the
+# register ring's clock mux, whose registers would otherwise hang on one net
+set gated {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    if {[regexp {^(BUF|INV|HB|ICG|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend gated [$net getName]
+            break
+        }
+    }
+}
+if {[llength $gated]} {
+    puts "cts: trees behind gates on [join $gated {, }]"
+    clock_tree_synthesis -max_skew $clock_max_skew -clk_nets $gated
+}
+estimate_parasitics -placement
+
+# Collect the nets of true polarity under the held pins' roots
+set roots [lsort -unique [dict values $held]]
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lassign [clock_root $net] root inverters
+    if {$root in $roots && $inverters % 2 == 0} {
+        dict lappend taps $root $net
+    }
+}
+
+# Return the place of a pin in microns
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# Return the mean clock latency of a list of pins in one corner
+proc mean_latency {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival [get_pins $pin] $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Group the held pins by macro
+set macros {}
+foreach {iterm root} $held {
+    dict lappend macros [[$iterm getInst] getName] $iterm
+}
+
+# Clock each macro from a buffer of its own beside its clock pins, fed from
+# the tap of its root that brings its pins the latency of the registers
+# whose short paths reach its inputs, less the set lead. The macros' clock
+# pins are too heavy to hang on a leaf of the tree, whose slew and delay they
+# would spoil. The lead is met at the last corner, where hold is closed, and
+# is larger at the slow corner.
+set corner [lindex $repair_corners end]
+dict for {name iterms} $macros {
+    set pins [lmap iterm $iterms {string cat $name / [[$iterm getMTerm] getName]}]
+    set root [dict get $held [lindex $iterms 0]]
+    set drivers [dict get $macro_drivers $name]
+    set reference [mean_latency [dict keys $drivers] $corner]
+    set target [expr {$reference - $macro_clock_lead}]
+    puts [format "cts: %d registers drive %s at a mean latency of %.1f ps at %s, target %.1f ps" \
+        [dict size $drivers] $name $reference $corner $target]
+
+    # Put a buffer beside the clock pins
+    set places [lmap iterm $iterms {location $iterm}]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+    set tap [lindex [dict get $taps $root] 0]
+    foreach iterm $iterms {
+        $iterm connect $tap
+    }
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pins] \
+        -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock]
+    set buffer [$block findInst [get_full_name $buffer]]
+    set buffer_input [$buffer findITerm A]
+    set own_net [[$buffer findITerm Y] getNet]
+
+    # Move the buffer's input along the taps until the pins reach the target.
+    # The first guess takes 25 ps for the buffer and its wires, and each try
+    # corrects that.
+    set extra 25.0
+    set tried {}
+    set best ""
+    set best_error 1e9
+    for {set round 0} {$round < 8} {incr round} {
+        set ranked {}
+        foreach net [dict get $taps $root] {
+            set driver [$net getFirstOutput]
+            if {$net eq $own_net || [$net getName] in $tried || $driver eq "NULL"} {
+                continue
+            }
+            set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $corner]
+            if {$arrival ne ""} {
+                lappend ranked [list [expr {abs($arrival + $extra - $target)}] $net $arrival]
+            }
+        }
+        if {![llength $ranked]} {
+            break
+        }
+        lassign [lindex [lsort -real -index 0 $ranked] 0] guess net arrival
+        lappend tried [$net getName]
+        $buffer_input disconnect
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set reached [mean_latency $pins $corner]
+        set extra [expr {$reached - $arrival}]
+        set error [expr {abs($reached - $target)}]
+        puts [format "cts: %s from tap %s at %.1f ps reaches %.1f ps" $name [$net getName] $arrival $reached]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+        if {$error < 8.0} {
+            break
+        }
+    }
+    $buffer_input disconnect
+    $buffer_input connect $best
+    estimate_parasitics -placement
+    foreach each $repair_corners {
+        puts [format "cts: %s on tap %s leads its registers by %.1f ps at %s" $name [$best getName] \
+            [expr {[mean_latency [dict keys $drivers] $each] - [mean_latency $pins $each]}] $each]
+    }
+}
+
+# Count port budgets from the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/${design}_$flow_mode.sdc
+set_propagated_clock [all_clocks]
+report_clock_skew
+report_corners tree
+
+# Repair limits, setup and then hold, which may use the delay cells
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+
+# Legalize
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_corners cts
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_db $::env(STAGE_OUT)

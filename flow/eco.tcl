@@ -1,0 +1,79 @@
+# Timing repair on the routed layout
+
+set level $::env(LEVEL)
+set stage [file rootname [file tail $::env(STAGE_OUT)]]
+source flow/$level.cfg.tcl
+source flow/libs.tcl
+source flow/report.tcl
+read_corner_libraries $repair_corners
+read_db $::env(STAGE_IN)
+if {![info exists eco_mode]} {
+    set eco_mode $flow_mode
+}
+puts "$stage: repairing in $eco_mode mode"
+set ::clock_tree_built 1
+read_sdc constraints/${design}_$eco_mode.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set report [file rootname $::env(STAGE_OUT)]
+
+# Time the routed wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_corners routed
+
+# Repair in rounds until no corner misses setup or falls under half the
+# hold margin. Hold is kept at a margin, because the routed wires eat into it
+# and the partition's hold reads a few ps worse in flat timing.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set setup_missed 0
+    set hold_missed 0
+    foreach corner $repair_corners {
+        if {[sta::worst_slack -max -scene $corner] < 0} {
+            set setup_missed 1
+        }
+        if {[sta::worst_slack -min -scene $corner] < $hold_margin / 2.0} {
+            set hold_missed 1
+        }
+    }
+    if {!$setup_missed && !$hold_missed} {
+        puts "$stage: round $round finds no setup miss and no hold under half the margin"
+        break
+    }
+    puts "$stage: round $round repairs[expr {$setup_missed ? { setup} : {}}][expr {$hold_missed ? { hold} : {}}]"
+
+    # Repair within an incremental global route
+    global_route -start_incremental
+    if {$setup_missed} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {$hold_missed} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $hold_margin
+        set_dont_use $dont_use_cells
+    }
+
+    # Legalize the new and resized cells, then route what they touched
+    detailed_placement -max_displacement $max_displacement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $report.congestion
+    detailed_route -output_drc $report.drc -verbose 1
+    set markers [report_markers $stage $report.drc]
+    for {set again 1} {$markers && $again <= $route_retries} {incr again} {
+        set before $markers
+        detailed_route -output_drc $report.drc -verbose 1
+        set markers [report_markers $stage $report.drc]
+        if {$markers >= $before} {
+            break
+        }
+    }
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    report_corners "$stage round $round"
+}
+
+# Report
+report_corners $stage
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_db $::env(STAGE_OUT)
