@@ -49,7 +49,8 @@ install_missing() {
     apt-get update -q && apt-get install -y -q --no-install-recommends "${packages[@]}" || return 1
   fi
   local command
-  for command in python3 verilator signoff gatesyn laypnr poppy eqcheck make tclsh cmp md5sum; do
+  tools/check_commands.sh || return 1
+  for command in python3 verilator signoff make tclsh cmp md5sum; do
     command -v "$command" > /dev/null || { echo "missing: $command"; return 1; }
   done
   echo "all commands present"
