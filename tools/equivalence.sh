@@ -2,14 +2,16 @@
 # Netlist equivalence with eqcheck
 set -euo pipefail
 
-usage="usage: equivalence.sh [--hold PORT=VALUE]... [--remove PORT]... [--budget SECONDS] LEVEL NETLIST OUT_DIR"
+usage="usage: equivalence.sh [--hold PORT=VALUE]... [--remove PORT]... [--tie-pin CELL/PIN]... [--budget SECONDS] LEVEL NETLIST OUT_DIR"
 holds=()
 removed=()
+tied=()
 budget=600
 while [[ $# -gt 0 && $1 == --* ]]; do
   case $1 in
     --hold) holds+=("$2") ;;
     --remove) removed+=("$2") ;;
+    --tie-pin) tied+=("$2") ;;
     --budget) budget=$2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
@@ -94,6 +96,16 @@ for port in "${removed[@]}"; do
   if sed -n '1,/);/p' "$work/eq/net.v" | grep -qw -- "$port" \
       || ! grep -Eq "^[[:space:]]*wire[[:space:]]+(\[[0-9]+:[0-9]+\][[:space:]]*)?$port;" "$work/eq/net.v"; then
     echo "equivalence: could not take $port off the netlist copy" >&2
+    exit 4
+  fi
+done
+
+# Tie the named pins of every instance of a cell low in the copy
+for pair in "${tied[@]}"; do
+  count=$(python3 tools/tie_pins.py "$work/eq/net.v" "${pair%%/*}" "${pair#*/}")
+  echo "equivalence: tied ${pair#*/} of $count instances of ${pair%%/*} low"
+  if ((count == 0)); then
+    echo "equivalence: no instance of ${pair%%/*} with pin ${pair#*/}" >&2
     exit 4
   fi
 done
