@@ -1,9 +1,15 @@
-include = "signoff/conure_vpu.limits.toml"
+include = ["signoff/conure_vpu.limits.toml", "signoff/conure_vpu_${power}_power.toml"]
 design = "designs/conure_vpu.json"
+
+# Power and IR workload: func (the functional peak) or shift (every clock
+# gate open). The shift figures come from -D power=shift.
+[vars]
+power = "func"
 
 [files]
 synth = "build/flow/conure_vpu/synth.v"
-def = "build/flow/conure_vpu/place.def"
+def = "build/flow/conure_vpu/finish.def"
+gds = "build/flow/conure_vpu/conure_vpu.gds"
 
 # Modes
 [[mode]]
@@ -30,6 +36,7 @@ model = ["rtl/fakeregfile_64x64.sv"]
 [[macro]]
 name = "vpu_pair"
 lef = "build/flow/vpu_pair/views/vpu_pair.lef"
+gds = "build/flow/vpu_pair/vpu_pair.gds"
 lib = { slow = "build/flow/vpu_pair/views/vpu_pair_SS.lib", typical = "build/flow/vpu_pair/views/vpu_pair_TT.lib", fast = "build/flow/vpu_pair/views/vpu_pair_FF.lib" }
 
 # Port drivers and loads
@@ -51,7 +58,7 @@ output_ns = [0.0, 0.53]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; their enable pins come from the scan-enable register, which has no reset, so they are held off for the functional comparison"

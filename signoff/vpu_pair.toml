@@ -1,9 +1,17 @@
-include = "signoff/vpu_pair.limits.toml"
+include = ["signoff/vpu_pair.limits.toml", "signoff/vpu_pair_${power}_power.toml"]
 design = "designs/vpu_pair.json"
+
+# Power and IR workload: func (the functional peak) or shift (every clock
+# gate open). The shift figures come from -D power=shift. The shift window is
+# measured with the func constraints, because the bench runs clk at 1.176 ns
+# outside the window and the shift mode's period check refuses that.
+[vars]
+power = "func"
 
 [files]
 synth = "build/flow/vpu_pair/synth.v"
-def = "build/flow/vpu_pair/place.def"
+def = "build/flow/vpu_pair/finish.def"
+gds = "build/flow/vpu_pair/vpu_pair.gds"
 
 # Modes
 [[mode]]
@@ -61,7 +69,7 @@ output_ns = [0.0, 2.8]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; their enable pins come from the scan-enable register, which has no reset, so they are held off for the functional comparison"
