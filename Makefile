@@ -320,3 +320,14 @@ targets: verify-stages
 		mv $(VERIFY)/targets/$$level.log.new $(VERIFY)/targets/$$level.log; \
 		grep "^targets:" $(VERIFY)/targets/$$level.log; \
 	done; exit $$status
+
+# Sign-off of every level from this checkout, the partition first because the
+# top reads its views, then the project's own netlist checks. Each level's
+# whole run writes to its own folder under build/signoff.
+signoff: handoff
+	@status=0; \
+	signoff run signoff/vpu_pair.toml --out build/signoff/vpu_pair -j 8 || status=1; \
+	signoff run signoff/conure_vpu.toml --out build/signoff/conure_vpu -j 8 || status=1; \
+	$(MAKE) -k scan-sim xsim flat-timing targets || status=1; \
+	exit $$status
+.PHONY: signoff

@@ -1140,6 +1140,9 @@ module conure_vpu_tb;
     u_memory.clear();
     u_ring.active = 1'b0;
     u_ring.check_on = 1'b0;
+
+    // Let the ring master's ready fall before the chains make frames of noise
+    repeat (2) @(posedge ring_clk);
     @(negedge clk);
     test_mode = 1'b1;
     scan_en = 1'b1;

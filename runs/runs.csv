@@ -1,0 +1,18 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+vpu_pair_r01,vpu_pair,global_route,26.9,0,8.1,yes,,3353,place density 0.68: global route overflowed under the register files
+vpu_pair_r02,vpu_pair,finish,1.1,0,11.1,0,0,3358,place density 0.60 on the first netlist; 134 supply edge markers apart
+vpu_pair_r03,vpu_pair,finish,-116.8,-1908.1,-33.6,0,780,3375,new netlist at density 0.60: router markers left and extraction refused 514 shorts
+vpu_pair_e1,vpu_pair,global_route,,,,yes,,,trial: adjustment 0.5 on M2 and 0.3 on M3 overflowed
+vpu_pair_e2,vpu_pair,route,-63.8,-907.5,-49.9,0,66,,trial: core utilization 0.50
+vpu_pair_e3,vpu_pair,route,-92.5,-957.2,-13.4,0,247,,trial: core utilization 0.50 and 22 um pin channels
+vpu_pair_e4,vpu_pair,route,-11.5,-37.7,-1.0,0,0,,trial: place density 0.52
+vpu_pair_r04,vpu_pair,finish,-44.9,-1197.4,-1.3,0,,,density 0.52: the ECO's route left shorts and extraction refused 30
+vpu_pair_r05,vpu_pair,finish,2.8,0,11.2,0,0,3414,routing retried while markers remain; 134 supply edge markers apart
+conure_vpu_t01,conure_vpu,cts,,,,,,,placed partition views: tree latency 1532 to 1707 ps and 4967 ps slew
+conure_vpu_t02,conure_vpu,cts,1.1,0,6.0,,,32332,routed partition views: bank lead 75 ps at SS and 40 at FF and 3722 hold buffers
+conure_vpu_t03,conure_vpu,route,-16.0,-67.9,-9.8,0,220,,pins one track apart
+conure_vpu_t04,conure_vpu,route,11.7,0,-16.2,0,112,,pins two tracks apart
+conure_vpu_t05,conure_vpu,finish,44.6,0,5.4,0,168,32498,func met at SS and FF; shift and capture hold -240.5 ps at SS and -153.2 at FF
+conure_vpu_t06,conure_vpu,finish,-606.1,-4415.7,5.8,0,159,32571,hold repair in capture at SS and FF padded the scan inputs and broke func setup
+vpu_pair_s01,vpu_pair,signoff,18.6,0,10.8,0,52,2682,first whole sign-off: 22 passed; equiv and rtl failed on the scan-enable register (now held off and passing); ir 0.99%; drc M4.W.2; slew at SS
+conure_vpu_s01,conure_vpu,signoff,-597.5,,,,,,first whole sign-off on the layout before the M9 change (runs/conure_vpu_signoff_first.rst)
