@@ -30,8 +30,8 @@ rerun any stage and look at any step.
        (``eco.odb``)
    * - ``eco_test``
      - ``flow/eco_test.tcl``
-     - The same repair in ``capture``, which times the shift and capture
-       paths between the phases (``eco_test.odb``)
+     - The same repair in ``capture`` at FF, which times the shift and
+       capture paths between the phases (``eco_test.odb``)
    * - ``finish``
      - ``flow/finish.tcl``
      - Fillers, a check of the wiring, the final DEF, the netlist with the
@@ -130,7 +130,11 @@ follow their drivers within about 10 ps at both corners.
 The builder takes a clock mux built from gates as a sink and builds nothing
 behind it. The stage therefore builds a second tree on every net that such a
 gate drives into register clock pins. At the top this is the register ring's
-clock, behind its mux.
+clock, behind its mux. In the test modes the mux passes the top's clock,
+which it takes from a leaf of the top's tree, so the ring's registers would
+be clocked later than the top's own by the depth of the ring's tree. The
+mux's input from the top's tree is therefore moved to the tap that arrives
+that much earlier at FF.
 
 In the top the tree starts at ``clk`` and passes the five root gates at the
 centre. Each partition's ``clk`` pin is balanced against the insertion delay
@@ -164,11 +168,14 @@ markers remain and their count falls.
 
 The ECO stage repairs the routed layout in at most three rounds. Each round
 extracts the wires, repairs setup and hold, legalizes the touched cells and
-routes them again incrementally. It runs first in ``func`` and then in
-``capture``, because only the test modes time the scan inputs of the
-partitions against their own phases and the top's chains into the register
-ring, which the test clock reaches through the ring's mux. The RTL is never
-changed for timing.
+routes them again incrementally. It runs first in ``func`` at SS and FF,
+and then in ``capture`` at FF alone, because only the test modes time the
+scan inputs of the partitions against their own phases and the chains into
+the register ring. With both corners loaded, the phase clocks take latency
+from each, and hold repair padded those inputs with several times their
+miss. The test-mode repair cannot see the functional budgets of the same
+ports, so its results must be read in every mode afterwards
+(``make reports``). The RTL is never changed for timing.
 
 Finishing and the GDS
 ---------------------

@@ -218,6 +218,100 @@ dict for {name iterms} $macros {
     }
 }
 
+# Retime the test clock of each tree behind a gate. The register ring's mux
+# takes the top's clock from a leaf of the top's tree, so its registers
+# would be clocked later than the top's own by the depth of the tree behind
+# the mux, and every shift path into the ring would miss hold in the test
+# modes. The mux's input is moved to the tap of its root that arrives that
+# much earlier. The ring clock's own path is left as it is.
+set corner [lindex $repair_corners end]
+foreach name $gated {
+    set output [[$block findNet $name] getFirstOutput]
+    set gate [$output getInst]
+    set output_pin [get_pins "[$gate getName]/[[$output getMTerm] getName]"]
+
+    # Sort the gate's clock inputs by root, and find the registers behind it
+    set test_inputs {}
+    set port_input ""
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [clock_root [$iterm getNet]] root inverters
+        if {[string match "port *" $root]} {
+            set port_input $iterm
+        } elseif {$root ne "none" && [string match ICG* [[[$block findInst $root] getMaster] getName]]} {
+            lappend test_inputs $iterm $root
+        }
+    }
+    set behind {}
+    set by_root {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set root [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]
+        if {$root eq [$gate getName]} {
+            lappend behind "[$inst getName]/CLK"
+        } else {
+            dict lappend by_root $root "[$inst getName]/CLK"
+        }
+    }
+    if {![llength $behind] || $port_input eq ""} {
+        continue
+    }
+    set depth [expr {[mean_latency $behind $corner] - [clock_arrival $output_pin $corner]}]
+    set gate_delay [expr {[clock_arrival $output_pin $corner] - [clock_arrival [get_pins \
+        "[$gate getName]/[[$port_input getMTerm] getName]"] $corner]}]
+
+    foreach {iterm root} $test_inputs {
+        set pin [get_pins "[$gate getName]/[[$iterm getMTerm] getName]"]
+        set registers [dict get $by_root $root]
+        set sample [lmap {register skip1 skip2 skip3} $registers {set register}]
+        set reference [mean_latency $sample $corner]
+        set target [expr {$reference - $depth - $gate_delay}]
+        puts [format "cts: %s behind %s, %.1f ps deep; its registers' root %s has %.1f ps, target at the gate %.1f ps at %s" \
+            $name [$gate getName] $depth $root $reference $target $corner]
+
+        # Rank the taps of the root by their arrival and try the nearest
+        set ranked {}
+        foreach net [$block getNets] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lassign [clock_root $net] tap_root inverters
+            if {$tap_root ne $root || $inverters % 2} {
+                continue
+            }
+            set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $corner]
+            if {$arrival ne ""} {
+                lappend ranked [list [expr {abs($arrival - $target)}] $net]
+            }
+        }
+        set best [$iterm getNet]
+        set best_error [expr {abs([clock_arrival $pin $corner] - $target)}]
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
+            set net [lindex $entry 1]
+            $iterm disconnect
+            $iterm connect $net
+            estimate_parasitics -placement
+            set reached [clock_arrival $pin $corner]
+            set error [expr {abs($reached - $target)}]
+            puts [format "cts: %s from tap %s reaches %.1f ps" [$gate getName] [$net getName] $reached]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $net
+            }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        estimate_parasitics -placement
+        puts [format "cts: %s takes its test clock from %s, %.1f ps from the target at %s" \
+            [$gate getName] [$best getName] $best_error $corner]
+    }
+}
+
 # Count port budgets from the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -5,12 +5,13 @@ set stage [file rootname [file tail $::env(STAGE_OUT)]]
 source flow/$level.cfg.tcl
 source flow/libs.tcl
 source flow/report.tcl
-read_corner_libraries $repair_corners
-read_db $::env(STAGE_IN)
 if {![info exists eco_mode]} {
     set eco_mode $flow_mode
+    set eco_corners $repair_corners
 }
-puts "$stage: repairing in $eco_mode mode"
+read_corner_libraries $eco_corners
+read_db $::env(STAGE_IN)
+puts "$stage: repairing in $eco_mode mode at [join $eco_corners {, }]"
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$eco_mode.sdc
 set_propagated_clock [all_clocks]
@@ -28,7 +29,7 @@ report_corners routed
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup_missed 0
     set hold_missed 0
-    foreach corner $repair_corners {
+    foreach corner $eco_corners {
         if {[sta::worst_slack -max -scene $corner] < 0} {
             set setup_missed 1
         }
