@@ -1,0 +1,42 @@
+First whole sign-off of the top
+===============================
+
+``signoff run signoff/conure_vpu.toml`` on the finished top of 10:01 (the
+layout built before the M9 change, with the routed partition's views), in
+all three modes at SS, TT and FF, on four cores. The checks below had
+reported when this record was written; the rest were still running.
+
+.. code-block:: text
+
+   PASS  placement, size, structure, grid, design, equiv, rtl, coverage,
+         parasitics, corners, bench, power, macros
+   FAIL  crossings    unlisted/func: 580 crossings with no [[crossing]] entry:
+                      ring_rst_n to u_reset.u_ring_core_sync.stage[0] ...
+   FAIL  lvs          14 shorts: VDD to iss_instr[54] to ring_in_frame[35] ...
+   FAIL  electrical   slew/func/SS: 36 pins over; worst u_load.tag_thread[3]/SE 0.3843 ns
+                      port_buffers: 32 ports (ring_clk, scan_out[*])
+   FAIL  slack        setup/func/SS: -0.59746 ns, scan_in[34] to
+                      u_ring.ring_out_frame[23]/SI; 12 of 16060 endpoints miss
+   FAIL  routing      Lef58EolKeepOut/M4: 27, Corner_Spacing/M4: 7, ... at the ports
+   FAIL  gatesim      final/test=shift: frame leaves the node, but none was expected
+
+Diagnosis
+---------
+
+- ``crossings``: the reset synchronizers and the ring crossing are real
+  synchronizers and a four-phase handshake, but the configuration lists no
+  ``[[crossing]]`` entry yet.
+- ``lvs`` and ``routing``: the floorplan placed some ports where the power
+  grid later drew its M5 and M6 straps (runs/conure_vpu_route.rst), and the
+  bank 0 pin edge is crowded.
+- ``slack``: the hold repair for the shift paths into the ring node padded
+  the path from ``scan_in[34]``, which broke its func setup. The clock stage
+  now clocks the ring node's test clock from an earlier tap instead, so that
+  no padding is needed; that rebuild had not been signed off.
+- ``gatesim``: on the netlist the chains shift noise through the ring node's
+  output register, and the bench's ring master still took one frame in the
+  ring cycle after it stopped. The bench now waits for its ready to fall
+  before test mode; not rerun on the netlist yet.
+- ``ir``: the committed feed points lie on the new M9 straps, which this
+  layout lacks; on this layout the top dropped 20% to 26% in a trial
+  (runs/ir_first.rst).
