@@ -43,7 +43,8 @@ and mutants pass at both levels); RTL of both levels at full size; the flow
 from synthesis to GDS for both levels; the partition's setup and hold in every
 mode at SS, TT and FF after extraction; the chain and phase definitions and
 the shift and capture simulation through all 40 chains on the finished
-netlists; CI.
+netlists; CI (12 steps, 11 minutes on a fresh clone of commit `79b4b18`,
+with the placed partition proved equal to its RTL).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
