@@ -15,4 +15,5 @@ conure_vpu_t04,conure_vpu,route,11.7,0,-16.2,0,112,,pins two tracks apart
 conure_vpu_t05,conure_vpu,finish,44.6,0,5.4,0,168,32498,func met at SS and FF; shift and capture hold -240.5 ps at SS and -153.2 at FF
 conure_vpu_t06,conure_vpu,finish,-606.1,-4415.7,5.8,0,159,32571,hold repair in capture at SS and FF padded the scan inputs and broke func setup
 vpu_pair_s01,vpu_pair,signoff,18.6,0,10.8,0,52,2682,first whole sign-off: 22 passed; equiv and rtl failed on the scan-enable register (now held off and passing); ir 0.99%; drc M4.W.2; slew at SS
-conure_vpu_s01,conure_vpu,signoff,-597.5,,,,,,first whole sign-off on the layout before the M9 change (runs/conure_vpu_signoff_first.rst)
+conure_vpu_s01,conure_vpu,signoff,-597.5,,4.4,0,211,,first whole sign-off on the layout before the M9 change (runs/conure_vpu_signoff_first.rst)
+conure_vpu_t07,conure_vpu,finish,-258.4,-2494.4,6.0,0,170,32570,ring mux retimed and test-mode repair at FF: test modes met; func misses only on scan-port paths

@@ -21,7 +21,7 @@ in `signoff/pending` and below. Layout figures come from the flow and RTL of com
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 1.176 ns at SS, 35 ps setup uncertainty | setup +18.6 ps, hold +10.8 ps (all modes, SS/TT/FF) | sign-off, `vpu_pair` |
-| Clock, top | 1.176 ns at SS | setup -597 ps in `func` at SS (a scan input into a ring register); 52 of 54 slack items pass | sign-off, `conure_vpu` |
+| Clock, top | 1.176 ns at SS | setup -597 ps in `func` at SS (a scan input into a ring register), hold +4.4 ps; 52 of 54 slack items pass | sign-off, `conure_vpu` |
 | Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` |
 | Placed cells | about 129,000 (28,000 per partition, 17,000 top) | 4 x 20,330 + 39,957 = 121,277 | sign-off placement |
 | Synthesized cells, partition / top | 28,000 / 17,000 (bounds 56,000 / 34,000) | 18,039 / 24,307 | synthesis |
