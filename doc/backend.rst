@@ -125,7 +125,7 @@ ps worse in flat timing than in the block alone. The ECO repairs hold again
 when it falls under half the margin on the routed wires.
 
 In the partition the tree starts at the ``clk`` pin. The register files
-follow their drivers within about 10 ps at both corners.
+follow their drivers within 20 ps at SS and 8 ps at FF.
 
 The builder takes a clock mux built from gates as a sink and builds nothing
 behind it. The stage therefore builds a second tree on every net that such a
@@ -139,9 +139,10 @@ that much earlier at FF.
 In the top the tree starts at ``clk`` and passes the five root gates at the
 centre. Each partition's ``clk`` pin is balanced against the insertion delay
 that its timing view states, and gate 4 clocks the top's own registers.
-The scratchpad banks lead the registers that drive them by 60 ps at FF, where
-hold is closed, so that their 528 inputs need few hold buffers. The lead
-grows to about 100 ps at SS, which the setup slack of the bank inputs pays.
+The scratchpad banks are set to lead the registers that drive them by 60 ps
+at FF, where hold is closed, so that their 528 inputs need few hold buffers.
+The taps of the tree give 53 to 60 ps at FF, and about 100 ps at SS, which
+the setup slack of the bank inputs pays.
 
 Once the tree is built the constraints are read again with
 ``::clock_tree_built`` set, so that the port budgets count from the mean
@@ -167,13 +168,15 @@ Detailed routing runs again from the wires left, up to twice, while
 markers remain and their count falls.
 
 The ECO stage repairs the routed layout in at most three rounds. Each round
-extracts the wires, repairs setup and hold, legalizes the touched cells and
-routes them again incrementally. It runs first in ``func`` at SS and FF,
-and then in ``capture`` at FF alone, because only the test modes time the
-scan inputs of the partitions against their own phases and the chains into
-the register ring. With both corners loaded, the phase clocks take latency
-from each, and hold repair padded those inputs with several times their
-miss. The test-mode repair cannot see the functional budgets of the same
+extracts the wires, puts a buffer behind any input port that still drives
+logic directly (port buffering skips ports under case analysis, such as
+``scan_en``), repairs slew and load limits, setup and hold, legalizes the
+touched cells and routes them again incrementally. It runs first in
+``func`` at SS and FF, and then in ``capture`` at FF alone, because only the
+test modes time the scan inputs of the partitions against their own phases
+and the chains into the register ring. With both corners loaded, the phase
+clocks take latency from each, and hold repair padded those inputs with
+several times their miss. The test-mode repair cannot see the functional budgets of the same
 ports, so its results must be read in every mode afterwards
 (``make reports``). The RTL is never changed for timing.
 

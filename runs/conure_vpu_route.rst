@@ -45,16 +45,24 @@ straps.
      - 6
      - +11.7
      - -16.2
-   * - Two tracks apart, routed views of the final partition
+   * - Two tracks apart, routed views of the partition
      - 100
      - 41
      - 28
      - +44.6
      - +0.7
+   * - Final run, after both ECO stages and fill
+     - 96
+     - 38
+     - 1
+     - -306.3
+     - +5.9
 
-The markers inside the die lie at x = 231 to 233 um, at the pin edge of
-``u_spad.u_bank0.u_mem``, where the bank's M4 pins meet the central column's
-wiring. Extraction refuses a layout with shorts, so the finishing stage now
+In the run before the final one, the 28 markers inside the die lay at x =
+231 to 233 um, at the pin edge of ``u_spad.u_bank0.u_mem``, where the bank's
+M4 pins meet the central column's wiring; the ECO's later routes cleared all
+but one. The final run's setup misses are set out in
+``runs/conure_vpu_final.rst``. Extraction refuses a layout with shorts, so the finishing stage now
 extracts despite them and prints the markers, so that the GDS, the views and
 the reports still come out. This layout is not clean.
 

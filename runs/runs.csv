@@ -17,3 +17,5 @@ conure_vpu_t06,conure_vpu,finish,-606.1,-4415.7,5.8,0,159,32571,hold repair in c
 vpu_pair_s01,vpu_pair,signoff,18.6,0,10.8,0,52,2682,first whole sign-off: 22 passed; equiv and rtl failed on the scan-enable register (now held off and passing); ir 0.99%; drc M4.W.2; slew at SS
 conure_vpu_s01,conure_vpu,signoff,-597.5,,4.4,0,211,,first whole sign-off on the layout before the M9 change (runs/conure_vpu_signoff_first.rst)
 conure_vpu_t07,conure_vpu,finish,-258.4,-2494.4,6.0,0,170,32570,ring mux retimed and test-mode repair at FF: test modes met; func misses only on scan-port paths
+vpu_pair_r06,vpu_pair,finish,5.4,0,8.9,0,0,3416,ECO buffers bare ports and repairs slew; partial sign-off: slack passes and 3 pins stay over the slew limit at SS
+conure_vpu_t08,conure_vpu,finish,-306.3,-4537.4,5.9,0,135,32643,final: hold met in every mode; func misses only on scan-port paths; test modes miss setup at SS on one path
