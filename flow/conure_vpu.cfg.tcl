@@ -73,6 +73,7 @@ set hold_cells {HB*xp67_ASAP7_75t_*}
 # Routing
 set eco_rounds 3
 set route_retries 2
+set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 

@@ -23,12 +23,36 @@ set report [file rootname $::env(STAGE_OUT)]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_corners routed
 
+# Return the input ports that drive logic with no buffer between, which
+# port buffering leaves where a port is under case analysis (scan_en)
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {![llength $loads]} {
+            continue
+        }
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [$master getName]]} {
+            lappend ports $bterm
+        }
+    }
+    return $ports
+}
+
 # Repair in rounds until no corner misses setup or falls under half the
-# hold margin. Hold is kept at a margin, because the routed wires eat into it
-# and the partition's hold reads a few ps worse in flat timing.
+# hold margin, no slew limit is broken and every input port has a buffer.
+# Hold is kept at a margin, because the routed wires eat into it and the
+# partition's hold reads a few ps worse in flat timing.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup_missed 0
     set hold_missed 0
+    set slews [sta::max_slew_violation_count]
+    set ports [unbuffered_ports]
     foreach corner $eco_corners {
         if {[sta::worst_slack -max -scene $corner] < 0} {
             set setup_missed 1
@@ -37,14 +61,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             set hold_missed 1
         }
     }
-    if {!$setup_missed && !$hold_missed} {
-        puts "$stage: round $round finds no setup miss and no hold under half the margin"
+    if {!$setup_missed && !$hold_missed && !$slews && ![llength $ports]} {
+        puts "$stage: round $round finds no setup miss, no hold under half the margin, no slew over its limit and no bare port"
         break
     }
-    puts "$stage: round $round repairs[expr {$setup_missed ? { setup} : {}}][expr {$hold_missed ? { hold} : {}}]"
+    puts "$stage: round $round repairs[expr {$setup_missed ? { setup} : {}}][expr {$hold_missed ? { hold} : {}}],\
+        $slews slews over their limit, [llength $ports] bare ports"
 
     # Repair within an incremental global route
     global_route -start_incremental
+    foreach bterm $ports {
+        puts "$stage: buffering port [$bterm getName]"
+        insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
+            -buffer_name [$bterm getName]_port -net_name [$bterm getName]_buffered
+    }
+    if {$slews || [llength $ports]} {
+        repair_design
+    }
     if {$setup_missed} {
         repair_timing -setup -setup_margin $setup_margin
     }
