@@ -9,7 +9,7 @@ cells = 34000
 [limits]
 size_ratio = 1.0
 # 3% per rail at 1.25 times peak is 2.4% at peak; the top's share of it
-ir_drop_pct = 1.8
+ir_drop_pct = 1.9
 
 # Core clock in every mode (it also runs the scan phase generator)
 [[timing.clock]]
@@ -64,11 +64,22 @@ output_ns = [0.0, 2.6]
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The specification takes 4 mW as each bank's whole power. The kit's view
+# states about 2.55 mW at the functional peak, and 1.5 mW is added to it.
 [power]
 corner = "SS"
-macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram7_64x256 = 1.5
 
 # Sustained rate: one vector FMA per cycle with one operand streamed from the scratchpad
 [[goal]]
 figure = "bench_fma_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze, height fixed by the tile pitch
+[[goal]]
+figure = "die_area_um2"
+max = 39270
+
+[[goal]]
+figure = "die_height_um"
+max = 84.0

@@ -9,7 +9,7 @@ cells = 56000
 [limits]
 size_ratio = 1.0
 # 3% per rail at 1.25 times peak is 2.4% at peak; the partition's share of it
-ir_drop_pct = 0.6
+ir_drop_pct = 0.5
 
 # Core clock, functional mode
 [[timing.clock]]
@@ -29,6 +29,17 @@ uncertainty_ns = [0.010, 0.035]
 top_layer = "M5"
 top_supply_layer = "M5"
 
+# The specification takes 1.5 mW as each register file's whole power. The
+# kit's view already states about 4.7 mW at the functional peak and power
+# can only be added to it, so nothing is added.
 [power]
 corner = "SS"
-macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline at RTL freeze: 54% utilization, height fixed by the tile pitch
+[[goal]]
+figure = "die_area_um2"
+max = 5918
+
+[[goal]]
+figure = "die_height_um"
+max = 84.0
