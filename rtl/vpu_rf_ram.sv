@@ -1,4 +1,9 @@
 // Register file SRAM
+//
+// Each port of the macro has its own clock, gated by the port's enable, so
+// that an idle port takes no clock edge and draws no clock-pin energy. The
+// enables stay on the macro's pins as well, which keeps the macro's
+// behaviour the same with the gates open.
 
 module vpu_rf_ram (
   input  logic        clk,
@@ -11,6 +16,23 @@ module vpu_rf_ram (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  vpu_clock_gate u_gate_read (
+    .clk_in      (clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .clk_out     (read_clk)
+  );
+
+  vpu_clock_gate u_gate_write (
+    .clk_in      (clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .clk_out     (write_clk)
+  );
+
   fakeregfile_64x64 u_mem (
     .rdata_out (read_data),
     .wdata_in  (write_data),
@@ -19,8 +41,8 @@ module vpu_rf_ram (
     .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clk),
+    .rclk      (read_clk)
   );
 
 endmodule
