@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/pair/unit
+out=${UNIT_OUT:-$root/build/pair/unit}
 mkdir -p "$out"
 cd "$root"
 

@@ -495,6 +495,70 @@ module vpu_pair_tb;
     end
   endtask
 
+  // Watch the register-file port clocks
+  // A gated port clock must rise at exactly the clk edges at which its port enable is set. The
+  // check starts at the third edge, once the reset has emptied the write pipeline.
+  localparam int PORTS = 6;
+
+  string            port_names [PORTS] = '{"u_rf_a read", "u_rf_a write", "u_rf_b read", "u_rf_b write",
+                                          "u_rf_c read", "u_rf_c write"};
+  logic [PORTS-1:0] port_enable;
+  logic [PORTS-1:0] port_clock;
+  logic [PORTS-1:0] enabled_at_edge;
+  int               port_rises [PORTS];
+  int               port_edges [PORTS];
+  int               port_idle [PORTS];
+  int               port_errors [PORTS];
+  int               clock_edges = 0;
+
+  assign port_enable = {dut.u_rf_c.write_enable, dut.u_rf_c.read_enable, dut.u_rf_b.write_enable,
+                        dut.u_rf_b.read_enable, dut.u_rf_a.write_enable, dut.u_rf_a.read_enable};
+  assign port_clock = {dut.u_rf_c.write_clk, dut.u_rf_c.read_clk, dut.u_rf_b.write_clk,
+                       dut.u_rf_b.read_clk, dut.u_rf_a.write_clk, dut.u_rf_a.read_clk};
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_rises
+    always @(posedge port_clock[port]) begin
+      port_rises[port]++;
+    end
+  end
+
+  // Take the enables as they stand at the edge, before the edge updates them
+  always @(posedge clk) begin
+    clock_edges++;
+    enabled_at_edge = port_enable;
+  end
+
+  // Compare the rises of the cycle with the enables
+  always @(negedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (clock_edges >= 3) begin
+        if ($isunknown(enabled_at_edge[port]) || port_rises[port] != int'(enabled_at_edge[port])) begin
+          port_errors[port]++;
+          if (port_errors[port] <= 5) begin
+            $display("  FAIL edge %0d %s clock: %0d rises with the enable at %b", clock_edges,
+                     port_names[port], port_rises[port], enabled_at_edge[port]);
+          end
+        end else if (enabled_at_edge[port]) begin
+          port_edges[port]++;
+        end else begin
+          port_idle[port]++;
+        end
+      end
+      port_rises[port] = 0;
+    end
+  end
+
+  task automatic report_port_clocks();
+    for (int port = 0; port < PORTS; port++) begin
+      $display("%s clock: %0d edges, %0d idle cycles, %0d wrong cycles", port_names[port],
+               port_edges[port], port_idle[port], port_errors[port]);
+      report(port_errors[port] == 0, {port_names[port], " clock rises only when enabled"},
+             64'(port_errors[port]), 64'h0);
+      report(port_edges[port] > 0, {port_names[port], " clock edges seen"}, 64'(port_edges[port]), 64'h1);
+      report(port_idle[port] > 0, {port_names[port], " idle cycles seen"}, 64'(port_idle[port]), 64'h1);
+    end
+  endtask
+
   // Drive an idle cycle with random fields
   task automatic drive_idle();
     uop_valid = 1'b0;
@@ -1219,6 +1283,8 @@ module vpu_pair_tb;
 
     // Run them and report
     run_steps();
+    group("rf clocks");
+    report_port_clocks();
     group("");
     report(bypass_r > 0, "operands taken from R", 64'(bypass_r), 64'h1);
     report(bypass_wb > 0, "operands taken from WB", 64'(bypass_wb), 64'h1);
