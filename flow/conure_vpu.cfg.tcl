@@ -37,8 +37,15 @@ set pin_spacing 2
 set top_routing_layer M7
 
 # Power grid
+# The M6 straps of both nets alternate at an even pitch along the whole
+# strip. Over the end partitions and the west column a second set lies
+# halfway between them, where few signals run along the strip.
 set grid_script flow/conure_vpu_grid.tcl
-set power_band 14.0
+set m6_strap_width 0.544
+set m6_strap_pitch 5.12
+set m6_strap_offset 1.0
+set m6_sparse_instances {u_pair1 u_pair2}
+set m6_power_share_max 30
 
 # Scan
 set scan_chains 8

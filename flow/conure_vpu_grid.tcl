@@ -1,22 +1,28 @@
 # Conure-VPU power grid
 
 # Rails and straps
-# M5 and M6 feed the top's own rows and reach the partitions' M5 pins. M7,
-# M8 and M9 carry the current along the strip from the bumps, which land on
-# the M9 straps.
+# M5 and M6 feed the top's own rows and land on the partitions' M5 pins. M7
+# ties M6 to M8, and M8 and M9 carry the current from the bumps, which land
+# on the M9 straps, along and across the strip.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+
+# M6 straps at an even pitch, and the second set between them
+set m6_spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_spacing \
+    -pitch $m6_strap_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_spacing \
+    -pitch $m6_strap_pitch -offset [expr {$m6_strap_offset + $m6_strap_pitch / 4}]
+
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-# M8 carries no signals, so it is filled densely: the strip ends lie up to
-# 99 um from the nearest bump of a rail and draw their current along it.
-add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
-# The bump array may fall anywhere along the strip, so each net has an M9
-# strap every 12 um. A 16 um landing pad then always covers a whole strap of
-# its own net.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
+
+# M8 and M9 at the widest strap and the smallest spacing of the kit's rules
+# A 16 um landing pad then always covers two whole M9 straps of its own net.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

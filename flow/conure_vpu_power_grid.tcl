@@ -177,6 +177,9 @@ puts "power_grid: $moved ports moved off the supply straps, $stuck without a fre
 set places [dict create]
 set clashes 0
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
@@ -187,7 +190,7 @@ foreach bterm [$block getBTerms] {
             }
             dict set places $key [$bterm getName]
             set name [$layer getName]
-            if {[$bterm getSigType] ni {POWER GROUND} && [dict exists $straps $name] && [near_any \
+            if {[dict exists $straps $name] && [near_any \
                     [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [dict get $straps $name] [$layer getPitch]]} {
                 puts "power_grid: port [$bterm getName] stays on a strap of $name"
                 incr clashes

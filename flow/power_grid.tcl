@@ -10,26 +10,33 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Keep M6 free of power over the middle band of the partitions next to the
-# top region. Signals along the strip have only M6 there, so their straps and
-# vias stay in a northern and a southern band. The obstructions are removed
-# once the grid is built.
+# Keep the second set of M6 straps off the middle of the strip
+# Signals along the strip have only M6 over the partitions next to the top
+# region, so between their outer edges only the first set is built. The
+# obstructions are removed once the grid is built.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set layer [[ord::get_db_tech] findLayer M6]
 set keepouts {}
-if {[info exists hard_macros]} {
-    set partitions {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $hard_macros} {
-            lappend partitions [list $inst [lindex [$inst getLocation] 0]]
-        }
+if {[info exists m6_sparse_instances]} {
+    set layer [[ord::get_db_tech] findLayer M6]
+    set x_min [[$block getDieArea] xMax]
+    set x_max [[$block getDieArea] xMin]
+    foreach name $m6_sparse_instances {
+        set box [[$block findInst $name] getBBox]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
     }
-    foreach entry [lrange [lsort -integer -index 1 $partitions] 1 end-1] {
-        set box [[lindex $entry 0] getBBox]
-        set band [expr {round($power_band * $dbu)}]
-        lappend keepouts [odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] + $band}] \
-            [$box xMax] [expr {[$box yMax] - $band}]]
+    set pitch [expr {round($m6_strap_pitch * $dbu)}]
+    set width [expr {round($m6_strap_width * $dbu)}]
+    set clearance [expr {round(0.1 * $dbu)}]
+    set y [expr {round(($m6_strap_offset + $m6_strap_pitch / 4) * $dbu)}]
+    set die_top [[$block getDieArea] yMax]
+    while {$y < $die_top} {
+        foreach start [list $y [expr {$y + $pitch / 2}]] {
+            lappend keepouts [odb::dbObstruction_create $block $layer $x_min [expr {$start - $clearance}] \
+                $x_max [expr {min($die_top, $start + $width + $clearance)}]]
+        }
+        incr y $pitch
     }
 }
 
