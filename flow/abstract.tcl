@@ -36,21 +36,24 @@ unset_timing_derate
 # Write the timing view, and the abstract once
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 if {$corner eq "SS"} {
-    # Keep the supply pins only inside the top's via bands
-    # The top lands its power vias on the M5 straps only in a southern and a
-    # northern band, and the partition's drop is signed off from there. Pins
-    # along the whole strap would let the top's drop analysis hang the
-    # partition's current between the bands, past the partition's own drop.
+    # Draw each pin strap as abutting pieces, one centred on each crossing
+    # with a top M6 strap of its net
+    # The top's drop analysis joins a block's current to the centre of each
+    # pin shape. With one shape a strap the current would enter halfway up
+    # the strap and run along it to the top's vias, a drop that the
+    # partition's own run, fed at those crossings, counts already.
     set top_settings [interp create]
-    set power_band [$top_settings eval {source flow/conure_vpu.cfg.tcl; set power_band}]
+    lassign [$top_settings eval {source flow/conure_vpu.cfg.tcl; list $m6_strap_width $m6_strap_pitch $m6_strap_offset}] \
+        m6_width m6_pitch m6_offset
     interp delete $top_settings
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set die_top [[$block getDieArea] yMax]
-    set south_end [expr {round($power_band * $dbu)}]
-    set north_start [expr {$die_top - $south_end}]
-    set clipped 0
-    foreach net {VDD VSS} {
+    set pieces 0
+    foreach net {VDD VSS} start [list $m6_offset [expr {$m6_offset + $m6_pitch / 2}]] {
+        set centres {}
+        for {set y $start} {$y + $m6_width <= [[$block getDieArea] yMax] / double($dbu)} {set y [expr {$y + $m6_pitch}]} {
+            lappend centres [expr {round(($y + $m6_width / 2) * $dbu)}]
+        }
         foreach bterm [[$block findNet $net] getBTerms] {
             foreach bpin [$bterm getBPins] {
                 set boxes {}
@@ -60,21 +63,24 @@ if {$corner eq "SS"} {
                 odb::dbBPin_destroy $bpin
                 foreach box $boxes {
                     lassign $box layer x_min y_min x_max y_max
-                    foreach {band_min band_max} [list $y_min $south_end $north_start $y_max] {
-                        set low [expr {max($y_min, $band_min)}]
-                        set high [expr {min($y_max, $band_max)}]
-                        if {$high > $low} {
-                            set pin [odb::dbBPin_create $bterm]
-                            $pin setPlacementStatus FIRM
-                            odb::dbBox_create $pin $layer $x_min $low $x_max $high
-                            incr clipped
+                    set edges [list $y_min]
+                    foreach lower [lrange $centres 0 end-1] upper [lrange $centres 1 end] {
+                        set edge [expr {($lower + $upper) / 2}]
+                        if {$edge > $y_min && $edge < $y_max} {
+                            lappend edges $edge
                         }
                     }
-
+                    lappend edges $y_max
+                    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+                        set pin [odb::dbBPin_create $bterm]
+                        $pin setPlacementStatus FIRM
+                        odb::dbBox_create $pin $layer $x_min $low $x_max $high
+                        incr pieces
+                    }
                 }
             }
         }
     }
-    puts [format "abstract: %d supply pin shapes within %.1f um of the south and north edges" $clipped $power_band]
+    puts "abstract: supply pin straps drawn as $pieces pieces centred on the top's M6 crossings"
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }

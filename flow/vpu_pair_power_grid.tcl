@@ -1,11 +1,10 @@
 # Lane-pair grid, second straps
 
 # Add a second M5 strap beside each pin strap below and over the macros
-# The partition is fed only inside the top's two via bands, so the middle
-# rows hang on about 30 um of strap, and the drop along the pin straps alone
-# is over the partition's share. Each register file draws most of the
-# partition's current through the few straps that cross its M4 stripes.
-# The second strap keeps apart from the pin strap because a change of width
+# Each register file draws most of the partition's current through the few
+# straps that cross its M4 stripes, so over a macro the second strap takes
+# two copies of the pin strap's vias side by side, one near each of its
+# edges. The second strap keeps apart from the pin strap because a change of width
 # would break the rule that M5 shapes are rectangles, and it takes copies of
 # the pin strap's via stacks and patches. It stops short of the pin channels
 # between the macros, where M5 is the only vertical layer left.
@@ -23,6 +22,9 @@ set width [expr {round($lower_strap_width * $dbu)}]
 set gap [expr {round($lower_strap_gap * $dbu)}]
 set inset [expr {round($macro_strap_inset * $dbu)}]
 set m5 [[ord::get_db_tech] findLayer M5]
+# Copy no via within a strap width of the die's edges, whose patches reach past them
+set stack_low [expr {[[$block getDieArea] yMin] + $width}]
+set stack_high [expr {[[$block getDieArea] yMax] - $width}]
 
 # Find the pin straps
 set straps {}
@@ -79,16 +81,19 @@ foreach strap $straps {
     set offset [expr {$new_min + $width / 2 - ($x_min + $x_max) / 2}]
 
     # Below the macros
-    odb::dbSBox_create $swire $m5 $new_min $y_min $new_max $lower_top STRIPE
-    incr stacks [copy_stacks $swire $x_min $x_max $y_min [expr {$lower_top - $width}] $offset]
+    odb::dbSBox_create $swire $m5 $new_min [[$block getDieArea] yMin] $new_max $lower_top STRIPE
+    incr stacks [copy_stacks $swire $x_min $x_max $stack_low [expr {$lower_top - $width}] $offset]
     incr added
 
     # Over a macro that both straps cross within its stripes
     foreach span $macro_spans {
         lassign $span macro_min macro_max macro_bottom
         if {min($x_min, $new_min) >= $macro_min + $inset && max($x_max, $new_max) <= $macro_max - $inset} {
-            odb::dbSBox_create $swire $m5 $new_min $macro_bottom $new_max $y_max STRIPE
-            incr stacks [copy_stacks $swire $x_min $x_max $macro_bottom $y_max $offset]
+            odb::dbSBox_create $swire $m5 $new_min $macro_bottom $new_max [[$block getDieArea] yMax] STRIPE
+            set side [expr {($width - ($x_max - $x_min)) / 2}]
+            foreach shift [list -$side $side] {
+                incr stacks [copy_stacks $swire $x_min $x_max $macro_bottom $stack_high [expr {$offset + $shift}]]
+            }
             incr added
         }
     }
