@@ -106,8 +106,17 @@ if {[llength $gated]} {
 }
 estimate_parasitics -placement
 
-# Collect the nets of true polarity under the held pins' roots
+# Collect the nets of true polarity under the held pins' roots, and under
+# the roots of the clock gates among them
 set roots [lsort -unique [dict values $held]]
+set gate_roots {}
+foreach root $roots {
+    set gate [$block findInst $root]
+    if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+        dict set gate_roots $root [lindex [clock_root [[$gate findITerm CLK] getNet]] 0]
+    }
+}
+set roots [lsort -unique [concat $roots [dict values $gate_roots]]]
 set taps {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -134,27 +143,31 @@ proc mean_latency {pins corner} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# Group the held pins by macro
-set macros {}
+# Group the held pins by macro and root
+set groups {}
 foreach {iterm root} $held {
-    dict lappend macros [[$iterm getInst] getName] $iterm
+    dict lappend groups [list [[$iterm getInst] getName] $root] $iterm
 }
 
-# Clock each macro from a buffer of its own beside its clock pins, fed from
-# the tap of its root that brings its pins the latency of the registers
-# whose short paths reach its inputs, less the set lead. The macros' clock
-# pins are too heavy to hang on a leaf of the tree, whose slew and delay they
-# would spoil. The lead is met at the last corner, where hold is closed, and
-# is larger at the slow corner.
+# Clock each macro from a buffer of its own beside each group of its clock
+# pins, fed from the tap of their root that brings the pins the latency of
+# the registers whose short paths reach the macro's inputs, less the set
+# lead. The macros' clock pins are too heavy to hang on a leaf of the tree,
+# whose slew and delay they would spoil. Where the root is a clock gate of
+# the macro's own, the gate's clock input moves along the taps instead, so
+# that the gate's delay is taken from the lead of an earlier tap. The lead
+# is met at the last corner, where hold is closed, and is larger at the
+# slow corner.
 set corner [lindex $repair_corners end]
-dict for {name iterms} $macros {
+set index 0
+dict for {group iterms} $groups {
+    lassign $group name root
     set pins [lmap iterm $iterms {string cat $name / [[$iterm getMTerm] getName]}]
-    set root [dict get $held [lindex $iterms 0]]
     set drivers [dict get $macro_drivers $name]
     set reference [mean_latency [dict keys $drivers] $corner]
     set target [expr {$reference - $macro_clock_lead}]
-    puts [format "cts: %d registers drive %s at a mean latency of %.1f ps at %s, target %.1f ps" \
-        [dict size $drivers] $name $reference $corner $target]
+    puts [format "cts: %d registers drive %s at a mean latency of %.1f ps at %s, target %.1f ps for %s" \
+        [dict size $drivers] $name $reference $corner $target [join [lmap pin $pins {file tail $pin}]]]
 
     # Put a buffer beside the clock pins
     set places [lmap iterm $iterms {location $iterm}]
@@ -165,23 +178,34 @@ dict for {name iterms} $macros {
         $iterm connect $tap
     }
     set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pins] \
-        -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock]
+        -location [list $x $y] -buffer_name ${name}_clock$index -net_name ${name}_clock$index]
+    incr index
     set buffer [$block findInst [get_full_name $buffer]]
-    set buffer_input [$buffer findITerm A]
     set own_net [[$buffer findITerm Y] getNet]
 
-    # Move the buffer's input along the taps until the pins reach the target.
-    # The first guess takes 25 ps for the buffer and its wires, and each try
-    # corrects that.
+    # Choose what moves along which taps
+    if {[dict exists $gate_roots $root]} {
+        set moving [[$block findInst $root] findITerm CLK]
+        set candidates [dict get $taps [dict get $gate_roots $root]]
+        set excluded [list $own_net $tap]
+    } else {
+        set moving [$buffer findITerm A]
+        set candidates [dict get $taps $root]
+        set excluded [list $own_net]
+    }
+
+    # Move the input along the taps until the pins reach the target. The
+    # first guess takes 25 ps for the buffer, any gate and their wires, and
+    # each try corrects that.
     set extra 25.0
     set tried {}
-    set best ""
-    set best_error 1e9
+    set best [$moving getNet]
+    set best_error [expr {abs([mean_latency $pins $corner] - $target)}]
     for {set round 0} {$round < 8} {incr round} {
         set ranked {}
-        foreach net [dict get $taps $root] {
+        foreach net $candidates {
             set driver [$net getFirstOutput]
-            if {$net eq $own_net || [$net getName] in $tried || $driver eq "NULL"} {
+            if {$net in $excluded || [$net getName] in $tried || $driver eq "NULL"} {
                 continue
             }
             set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $corner]
@@ -194,8 +218,8 @@ dict for {name iterms} $macros {
         }
         lassign [lindex [lsort -real -index 0 $ranked] 0] guess net arrival
         lappend tried [$net getName]
-        $buffer_input disconnect
-        $buffer_input connect $net
+        $moving disconnect
+        $moving connect $net
         estimate_parasitics -placement
         set reached [mean_latency $pins $corner]
         set extra [expr {$reached - $arrival}]
@@ -209,11 +233,11 @@ dict for {name iterms} $macros {
             break
         }
     }
-    $buffer_input disconnect
-    $buffer_input connect $best
+    $moving disconnect
+    $moving connect $best
     estimate_parasitics -placement
     foreach each $repair_corners {
-        puts [format "cts: %s on tap %s leads its registers by %.1f ps at %s" $name [$best getName] \
+        puts [format "cts: %s on tap %s leads its registers by %.1f ps at %s" [join $pins] [$best getName] \
             [expr {[mean_latency [dict keys $drivers] $each] - [mean_latency $pins $each]}] $each]
     }
 }
