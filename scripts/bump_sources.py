@@ -1,6 +1,7 @@
 """Supply feed points for the IR runs"""
 
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -11,7 +12,7 @@ NETS = ("VDD", "VSS")
 
 def arguments():
     parser = argparse.ArgumentParser(description="Write the [power] include of one level and one workload.")
-    parser.add_argument("level", choices=("top", "partition"), help="top: bumps over the strip; partition: the top's via bands")
+    parser.add_argument("level", choices=("top", "partition"), help="top: bumps over the strip; partition: the top's M6 straps")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of the level")
     parser.add_argument("--out", required=True, help="TOML include to write")
     parser.add_argument("--mode", required=True, help="sign-off mode whose constraints the power run takes")
@@ -21,16 +22,31 @@ def arguments():
 
     bumps = parser.add_argument_group("top")
     bumps.add_argument("--bump-layer", default="M9")
-    bumps.add_argument("--bump-pitch", type=float, default=50.0, help="um between neighbouring bumps, VDD and VSS alternating")
+    bumps.add_argument("--bump-pitch", type=float, default=50.0, help="um between neighbouring bump columns")
     bumps.add_argument("--pad", type=float, default=16.0, help="side of the square landing pad, um")
-    bumps.add_argument("--row-offset", type=float, default=8.0, help="um from the strip's centre line north to the bump row")
+    bumps.add_argument("--case", action="append", default=[], metavar="NET:ROWS:END:ROW",
+                       help="alignment of one rail's bumps in two rows, such as VDD:8,58:east:south: "
+                            "row centres in um from the south edge, the strip end that lies farthest "
+                            "from its nearest column, and the row of the rail's bump in that column")
+    bumps.add_argument("--end-gap", type=float, default=58.0,
+                       help="um from the farther strip end to the centre of its nearest column")
+    bumps.add_argument("--single-row", type=float, metavar="Y",
+                       help="one row at Y um from the south edge instead, VDD and VSS alternating")
     bumps.add_argument("--end-distance", type=float, default=99.0,
-                       help="um from a strip end to the nearest bump of the rail (VDD: west end, VSS: east end)")
+                       help="single row: um from a strip end to the nearest bump of the rail "
+                            "(VDD: west end, VSS: east end)")
 
-    bands = parser.add_argument_group("partition")
-    bands.add_argument("--pin-layer", default="M5")
-    bands.add_argument("--top-config", default="flow/conure_vpu.cfg.tcl", help="top settings that give power_band")
-    bands.add_argument("--step", type=float, default=1.0, help="um between feed points along a strap inside a band")
+    bumps.add_argument("--partition-run", metavar="REPORT",
+                       help="report.json of the partition's sign-off run in this workload; its power "
+                            "stands for each partition instance")
+    bumps.add_argument("--partition", default="vpu_pair", help="master of the partitions")
+
+    crossings = parser.add_argument_group("partition")
+    crossings.add_argument("--pin-layer", default="M5")
+    crossings.add_argument("--pin-width", type=float, default=0.12, help="width of the pin straps, um")
+    crossings.add_argument("--top-config", default="flow/conure_vpu.cfg.tcl",
+                           help="top settings that give the M6 straps over the partitions")
+    crossings.add_argument("--points", type=int, default=3, help="feed points across the width of each M6 strap")
     return parser.parse_args()
 
 
@@ -84,23 +100,67 @@ def points_along(strap, low, high, step):
     return [(centre, low + pitch * (index + 0.5)) for index in range(count)]
 
 
-def bump_sources(args, die, wires):
-    """Points on each rail's straps under its own bumps, at the rail's worst alignment along the strip."""
+def single_row(args, die):
+    """Pad centres of each rail in one row, VDD and VSS alternating, each at its worst alignment."""
     west, south, east, north = die
-    row = (south + north) / 2 + args.row_offset
+    row = south + args.single_row
     rail_pitch = 2 * args.bump_pitch
-    print(f"bump_sources: die {east - west:g} x {north - south:g} um, bump row at y = {row:g} um")
-
-    # Place each rail's bumps from its far end
-    centres = {"VDD": [], "VSS": []}
+    pads = {"VDD": [], "VSS": []}
     x = west + args.end_distance
     while x <= east:
-        centres["VDD"].append(x)
+        pads["VDD"].append((x, row))
         x += rail_pitch
     x = east - args.end_distance
     while x >= west:
-        centres["VSS"].insert(0, x)
+        pads["VSS"].insert(0, (x, row))
         x -= rail_pitch
+    return pads
+
+
+def two_rows(args, die):
+    """Pad centres of each rail in two rows, in a checkerboard, at the alignment of its case."""
+    west, south, east, north = die
+    half = args.pad / 2
+    cases = {}
+    for text in args.case:
+        try:
+            net, rows, end, row = text.split(":")
+            rows = [south + float(value) for value in rows.split(",")]
+        except ValueError:
+            sys.exit(f"bump_sources: cannot read the case {text}")
+        if net not in NETS or len(rows) != 2 or end not in ("west", "east") or row not in ("south", "north"):
+            sys.exit(f"bump_sources: cannot read the case {text}")
+        if min(rows) - half < south or max(rows) + half > north:
+            sys.exit(f"bump_sources: a pad of the case {text} does not lie wholly over the outline")
+        cases[net] = (rows, end, row)
+    if sorted(cases) != sorted(NETS):
+        sys.exit("bump_sources: give one case for each of " + " and ".join(NETS))
+
+    # Count columns from the farther end, alternating the rail's row
+    pads = {}
+    for net, (rows, end, row) in cases.items():
+        step = -args.bump_pitch if end == "east" else args.bump_pitch
+        x = east - args.end_gap if end == "east" else west + args.end_gap
+        index = 0 if row == "south" else 1
+        pads[net] = []
+        while west + half <= x <= east - half:
+            pads[net].append((x, sorted(rows)[index % 2]))
+            x += step
+            index += 1
+        if not pads[net]:
+            sys.exit(f"bump_sources: no column of {net} lies over the outline")
+    return pads
+
+
+def bump_sources(args, die, wires):
+    """Points on each rail's straps under its own pads."""
+    west, south, east, north = die
+    if args.single_row is not None:
+        pads = single_row(args, die)
+        print(f"bump_sources: die {east - west:g} x {north - south:g} um, one bump row at y = {args.single_row:g} um")
+    else:
+        pads = two_rows(args, die)
+        print(f"bump_sources: die {east - west:g} x {north - south:g} um, two bump rows, cases {', '.join(args.case)}")
 
     # Collect the points on the straps under each pad
     sources, missing = {}, []
@@ -110,16 +170,16 @@ def bump_sources(args, die, wires):
         if not straps:
             sys.exit(f"bump_sources: {net} has no {args.bump_layer} strap")
         points = []
-        for x in centres[net]:
+        for x, y in pads[net]:
             under = [strap for strap in straps if strap[0] >= x - half and strap[2] <= x + half]
             if not under:
                 missing.append(f"{net} bump at x = {x:g}")
             for strap in under:
                 width = strap[2] - strap[0]
-                points.append(points_along(strap, row - half, row + half, width))
+                points.append(points_along(strap, y - half, y + half, width))
         sources[net] = points
-        print(f"bump_sources: {net} bumps at x = {', '.join(f'{x:g}' for x in centres[net])}: "
-              f"{len(points)} straps, {sum(map(len, points))} points")
+        print(f"bump_sources: {net} bumps at " + ", ".join(f"({x:g}, {y:g})" for x, y in pads[net])
+              + f": {len(points)} straps, {sum(map(len, points))} points")
 
     if missing:
         sys.exit(f"bump_sources: no {args.bump_layer} strap of its own net lies wholly under the pad of "
@@ -127,36 +187,46 @@ def bump_sources(args, die, wires):
     return sources
 
 
-def band_height(path):
-    """power_band of the top's settings, read the way the flow reads them."""
-    script = f"source {path}; puts $power_band"
+def top_straps(path):
+    """Width, pitch and offset of the top's M6 straps, read the way the flow reads them."""
+    script = f"source {path}; puts [list $m6_strap_width $m6_strap_pitch $m6_strap_offset]"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"bump_sources: {path} gives no power_band: {result.stderr.strip()}")
-    return float(result.stdout.split()[-1])
+        sys.exit(f"bump_sources: {path} gives no M6 strap settings: {result.stderr.strip()}")
+    return tuple(float(value) for value in result.stdout.split()[-3:])
 
 
-def band_sources(args, die, wires):
-    """Points on the partition's pin straps inside the southern and northern via bands of the top."""
+def crossing_sources(args, die, wires):
+    """Points where the top's sparser M6 straps cross the partition's pin straps of the same net."""
     west, south, east, north = die
-    band = band_height(args.top_config)
-    print(f"bump_sources: die {east - west:g} x {north - south:g} um, via bands {band:g} um from the south and north edges")
+    width, pitch, offset = top_straps(args.top_config)
+    print(f"bump_sources: die {east - west:g} x {north - south:g} um, "
+          f"top M6 straps {width:g} um wide, each net every {pitch:g} um from {offset:g} um")
 
-    # Spread points over each strap inside both bands
+    # Centre lines of the M6 straps of each net; the partition stands at the
+    # top's south edge, and a mirror about the y axis keeps them
+    centres = {"VDD": [], "VSS": []}
+    for net, start in (("VDD", offset), ("VSS", offset + pitch / 2)):
+        y = south + start
+        while y + width <= north:
+            centres[net].append(y + width / 2)
+            y += pitch
+
+    # Spread points across each M6 strap on each pin strap
     sources = {}
     for net in NETS:
-        # Take the pin straps, which run through both bands, and leave out
-        # the second straps of the lower rows, which the top does not reach
         straps = [strap for strap in vertical_straps(wires[net], args.pin_layer)
-                  if strap[1] <= south + band and strap[3] >= north - band]
+                  if abs(strap[2] - strap[0] - args.pin_width) < 1e-3 and strap[1] <= south + 1 and strap[3] >= north - 1]
         if not straps:
-            sys.exit(f"bump_sources: {net} has no {args.pin_layer} strap")
+            sys.exit(f"bump_sources: {net} has no {args.pin_layer} pin strap")
         points = []
         for strap in straps:
-            points.append(points_along(strap, south, south + band, args.step))
-            points.append(points_along(strap, north - band, north, args.step))
+            x = (strap[0] + strap[2]) / 2
+            across = [(index + 0.5) / args.points - 0.5 for index in range(args.points)]
+            points.append([(x, y + fraction * width) for y in centres[net] for fraction in across])
         sources[net] = points
-        print(f"bump_sources: {net}: {len(straps)} straps, {sum(map(len, points))} points")
+        print(f"bump_sources: {net}: {len(straps)} pin straps, {len(centres[net])} M6 straps, "
+              f"{sum(map(len, points))} points")
     return sources
 
 
@@ -165,6 +235,18 @@ def window_value(text):
         return f"{float(text):g}"
     except ValueError:
         return f'"{text}"'
+
+
+def partition_power(args):
+    """Power of the partition's own run, in mW."""
+    with open(args.partition_run) as stream:
+        report = json.load(stream)
+    power = report.get("figures", {}).get("power_mw")
+    if not isinstance(power, (int, float)) or power <= 0:
+        sys.exit(f"bump_sources: {args.partition_run} gives no power_mw")
+    print(f"bump_sources: {args.partition} counts {power:.3f} mW, the power of run {report.get('name')} "
+          f"({report.get('verdict')})")
+    return power
 
 
 def write_include(args, sources, layer):
@@ -178,9 +260,10 @@ def write_include(args, sources, layer):
         f'workload = "{args.workload}"',
         f"from_ns = {window_value(args.from_ns)}",
         f"to_ns = {window_value(args.to_ns)}",
-        "",
-        "[power.sources]",
     ]
+    if args.level == "top" and args.partition_run:
+        lines.append(f"macro_mw.{args.partition} = {partition_power(args):.4f}")
+    lines += ["", "[power.sources]"]
     # Write the points of one strap and one pad or band to a line
     for net in NETS:
         lines.append(f"{net} = [")
@@ -199,7 +282,7 @@ def main():
     if args.level == "top":
         write_include(args, bump_sources(args, die, wires), args.bump_layer)
     else:
-        write_include(args, band_sources(args, die, wires), args.pin_layer)
+        write_include(args, crossing_sources(args, die, wires), args.pin_layer)
 
 
 if __name__ == "__main__":
