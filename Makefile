@@ -208,6 +208,27 @@ ci-top-synth: $(RTL) $(wildcard constraints/conure_vpu_*.sdc) flow/conure_vpu.cf
 ci:
 	@tests/ci.sh
 
+# IR estimate of a level's grid at its placed or finished stage, with the
+# instance powers of an earlier sign-off power run and the feed points of a
+# [power] include. The solver of the place-and-route tool spreads a macro's
+# current differently from sign-off's, so the estimate runs in OpenROAD.
+ESTIMATE := build/estimate
+IR_LEVEL ?= conure_vpu
+IR_STAGE ?= place
+IR_POWER ?= build/signoff/$(IR_LEVEL)/power/instances.tsv
+IR_SOURCES ?= signoff/$(IR_LEVEL)_func_power.toml
+IR_NAME ?= $(IR_LEVEL)_$(IR_STAGE)
+IR_CHANGES ?=
+.PHONY: ir-estimate
+ir-estimate: $(FLOW)/$(IR_LEVEL)/$(IR_STAGE).def
+	@mkdir -p $(ESTIMATE)/$(IR_NAME)
+	@python3 scripts/ir_whatif.py --power $(IR_POWER) --sources $(IR_SOURCES) $(IR_CHANGES) \
+		--out $(ESTIMATE)/$(IR_NAME)/data.tcl
+	@LEVEL=$(IR_LEVEL) STAGE_IN=$< IR_DATA=$(ESTIMATE)/$(IR_NAME)/data.tcl IR_OUT=$(ESTIMATE)/$(IR_NAME) \
+		openroad -no_init -no_splash -threads 4 -exit scripts/ir_whatif.tcl > $(ESTIMATE)/$(IR_NAME)/ir.log 2>&1 || \
+		(tail -20 $(ESTIMATE)/$(IR_NAME)/ir.log; exit 1)
+	@grep "^ir_whatif:" $(ESTIMATE)/$(IR_NAME)/ir.log
+
 # Early sign-off of each placed level: constraints and taps, before routing
 signoff-early: $(foreach level,$(LEVELS),$(FLOW)/$(level)/place.def)
 	signoff run signoff/vpu_pair.toml --early $(FLOW)/vpu_pair/place.def
