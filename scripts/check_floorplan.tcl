@@ -232,36 +232,99 @@ foreach bterm [$block getBTerms] {
     }
 }
 result [expr {$high == 0}] "$high signal pins above $top_routing_layer"
-if {[info exists power_band]} {
+if {[info exists m6_sparse_instances]} {
     set m6 [$tech findLayer M6]
-    foreach entry [lrange $placed 1 end-1] {
-        set box [[lindex $entry 0] getBBox]
-        set low [expr {[$box yMin] + round($power_band * $dbu)}]
-        set high_edge [expr {[$box yMax] - round($power_band * $dbu)}]
-        set crossing 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial]} {
-                continue
-            }
-            foreach swire [$net getSWires] {
-                foreach wire [$swire getWires] {
-                    if {[$wire isVia]} {
-                        set via [$wire getTechVia]
-                        if {$via eq "NULL"} {
-                            set via [$wire getBlockVia]
-                        }
-                        set layers [list [$via getTopLayer] [$via getBottomLayer]]
-                    } else {
-                        set layers [list [$wire getTechLayer]]
+    set spacing [$m6 getSpacing]
+
+    # Collect the M6 straps and the vias of both supply nets
+    set straps {}
+    set vias {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} {
+                    if {[$wire getTechLayer] eq $m6} {
+                        lappend straps [list $name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
                     }
-                    if {$m6 in $layers && [$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin] && [$wire yMin] < $high_edge && [$wire yMax] > $low} {
-                        incr crossing
-                    }
+                    continue
+                }
+                set via [$wire getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getBlockVia]
+                }
+                if {[[$via getBottomLayer] getRoutingLevel] <= [$m6 getRoutingLevel]} {
+                    lappend vias [list $name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
                 }
             }
         }
-        result [expr {$crossing == 0}] "$crossing power shapes on M6 in the signal band over [[lindex $entry 0] getName]"
     }
+
+    # Check that every via at M6 or below over a partition lies inside an M6 strap of its net
+    foreach entry $placed {
+        set inst [lindex $entry 0]
+        set box [$inst getBBox]
+        set over 0
+        set outside 0
+        foreach via $vias {
+            lassign $via name x_min y_min x_max y_max
+            if {$x_max <= [$box xMin] || $x_min >= [$box xMax] || $y_max <= [$box yMin] || $y_min >= [$box yMax]} {
+                continue
+            }
+            incr over
+            set inside 0
+            foreach strap $straps {
+                lassign $strap strap_net s_x_min s_y_min s_x_max s_y_max
+                if {$strap_net eq $name && $x_min >= $s_x_min && $x_max <= $s_x_max && $y_min >= $s_y_min && $y_max <= $s_y_max} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                incr outside
+                if {$outside <= 3} {
+                    puts "    $name via at ([microns $x_min], [microns $y_min]) over [$inst getName] lies outside every M6 strap"
+                }
+            }
+        }
+        result [expr {$over > 0 && $outside == 0}] "$outside of $over supply vias at M6 or below over [$inst getName] outside an M6 strap of their net"
+    }
+
+    # Measure the share of M6 tracks that the straps take across the middle of the strip
+    # A track counts as taken where a signal wire on it would come within
+    # the minimum spacing of a strap. The middle runs from the west edge of
+    # the first sparse partition to the east edge of the last.
+    set x_min [[$block getDieArea] xMax]
+    set x_max [[$block getDieArea] xMin]
+    foreach name $m6_sparse_instances {
+        set box [[$block findInst $name] getBBox]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+    }
+    set grid [$block findTrackGrid $m6]
+    set tracks [$grid getGridY]
+    set half_wire [expr {[$m6 getWidth] / 2}]
+    set worst 0.0
+    set worst_x $x_min
+    for {set x $x_min} {$x < $x_max} {incr x $dbu} {
+        set taken {}
+        foreach strap $straps {
+            lassign $strap strap_net s_x_min s_y_min s_x_max s_y_max
+            if {$s_x_min <= $x && $x <= $s_x_max} {
+                set low [lsearch -integer -sorted -bisect $tracks [expr {$s_y_min - $half_wire - $spacing}]]
+                set high [lsearch -integer -sorted -bisect $tracks [expr {$s_y_max + $half_wire + $spacing - 1}]]
+                for {set index [expr {$low + 1}]} {$index <= $high} {incr index} {
+                    dict set taken $index 1
+                }
+            }
+        }
+        set share [expr {100.0 * [dict size $taken] / [llength $tracks]}]
+        if {$share > $worst} {
+            set worst $share
+            set worst_x $x
+        }
+    }
+    result [expr {$worst <= $m6_power_share_max}] [format "M6 power share %.1f%% at x = %s um, between x = %s and %s um, at most %.0f%%" \
+        $worst [microns $worst_x] [microns $x_min] [microns $x_max] $m6_power_share_max]
 }
 
 # Trace each scan chain from its input through buffers and flops
