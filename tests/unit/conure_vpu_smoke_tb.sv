@@ -163,6 +163,69 @@ module conure_vpu_smoke_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Watch the gated clocks of the top
+  // A gated clock may rise only at a rising edge of clk, never at its falling edge, whatever its
+  // enable does.
+  localparam int GATED = 15;
+
+  string            gated_names [GATED] = '{"pair_clk0", "pair_clk1", "pair_clk2", "pair_clk3", "clk_top",
+                                            "u_store even", "u_store odd", "u_store port", "u_spad store",
+                                            "u_spad write data", "u_spad bank 0 out", "u_spad bank 1 out",
+                                            "u_load fill", "u_load buffer", "u_reduce tree"};
+  logic [GATED-1:0] gated_clock;
+  int               gated_rises [GATED];
+  int               stray_rises [GATED];
+
+  assign gated_clock = {dut.u_reduce.tree_clk, dut.u_load.buf_clk, dut.u_load.fin_clk,
+                        dut.u_spad.gen_bank[1].out_clk, dut.u_spad.gen_bank[0].out_clk, dut.u_spad.write_data_clk,
+                        dut.u_spad.store_clk, dut.u_store.port_clk, dut.u_store.odd_clk, dut.u_store.even_clk,
+                        dut.clk_top, dut.pair_clk3, dut.pair_clk2, dut.pair_clk1, dut.pair_clk0};
+
+  for (genvar index = 0; index < GATED; index++) begin : g_gated
+    always @(posedge gated_clock[index]) begin
+      if (clk === 1'b1) begin
+        gated_rises[index]++;
+      end else begin
+        stray_rises[index]++;
+      end
+    end
+  end
+
+  // Watch the ring domain's clock
+  // It must follow ring_clk in functional mode and the top's phase alone in test mode.
+  string mode_names [2] = '{"functional", "test"};
+  int    ring_clock_checks [2];
+  int    ring_clock_errors [2];
+
+  always @(ring_clk or dut.clk_top or test_mode) begin
+    logic expected;
+    #1;
+    expected = test_mode ? dut.clk_top : ring_clk;
+    ring_clock_checks[test_mode]++;
+    if (dut.ring_domain_clk !== expected) begin
+      ring_clock_errors[test_mode]++;
+      if (ring_clock_errors[test_mode] <= 5) begin
+        $display("conure_vpu_smoke_tb: ring domain clock %b at %0t, expected %b", dut.ring_domain_clk, $time,
+                 expected);
+      end
+    end
+  end
+
+  task automatic check_clocks();
+    for (int index = 0; index < GATED; index++) begin
+      $display("conure_vpu_smoke_tb: %s rose %0d times with clk, %0d times without", gated_names[index],
+               gated_rises[index], stray_rises[index]);
+      expect_true(stray_rises[index] == 0 && gated_rises[index] > 0,
+                  $sformatf("%s rises with clk only", gated_names[index]));
+    end
+    for (int mode = 0; mode < 2; mode++) begin
+      $display("conure_vpu_smoke_tb: ring domain clock in %s mode: %0d checks, %0d wrong", mode_names[mode],
+               ring_clock_checks[mode], ring_clock_errors[mode]);
+      expect_true(ring_clock_errors[mode] == 0 && ring_clock_checks[mode] > 0,
+                  $sformatf("ring domain clock source in %s mode", mode_names[mode]));
+    end
+  endtask
+
   initial begin
     logic [47:0]  answer;
     logic [31:0]  sum;
@@ -250,6 +313,7 @@ module conure_vpu_smoke_tb;
     test_mode = 1'b0;
     wait_cycles(10);
     expect_true(!scan_mark, "scan_mark low again in functional mode");
+    check_clocks();
     $display("conure_vpu_smoke_tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end

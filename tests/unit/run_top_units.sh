@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/top/unit"
+out=${UNIT_OUT:-$root/build/top/unit}
 jobs=${JOBS:-4}
 mkdir -p "$out"
 cd "$root"

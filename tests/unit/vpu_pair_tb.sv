@@ -559,6 +559,136 @@ module vpu_pair_tb;
     end
   endtask
 
+  // Decode a micro-op as the partition does
+  // Integer and swizzle micro-ops read and load A and C whether or not they use them, and the
+  // constants of FADD, FSUB, FMUL and PSUMF are loaded in place of a register read.
+  function automatic logic [2:0] rf_reads(input logic [5:0] op);
+    bit fma;
+    bit alu;
+    fma = depth_of(op) == 4;
+    alu = op >= OP_VADD && op <= OP_VPERM;
+    rf_reads[0] = fma || op == OP_PSUMF || op == OP_PSUMI || op == OP_DOT8 || alu || is_compare(op) || op == OP_STORE;
+    rf_reads[1] = (fma || op == OP_DOT8 || alu || is_compare(op) || is_seed(op)) && op != OP_FADD && op != OP_FSUB;
+    rf_reads[2] = (fma || op == OP_DOT8 || alu || is_seed(op)) && op != OP_FMUL;
+  endfunction
+
+  function automatic logic [3:0] register_loads(input logic [5:0] op);
+    bit fma;
+    bit alu;
+    bit psum;
+    fma = depth_of(op) == 4;
+    alu = op >= OP_VADD && op <= OP_VPERM;
+    psum = op == OP_PSUMF || op == OP_PSUMI;
+    register_loads[0] = fma || psum || op == OP_DOT8 || alu || is_seed(op) || is_compare(op);
+    register_loads[1] = fma || op == OP_PSUMF || op == OP_DOT8 || alu || is_compare(op);
+    register_loads[2] = fma || op == OP_PSUMF || op == OP_DOT8 || alu || is_compare(op) || is_seed(op);
+    register_loads[3] = fma || psum || op == OP_DOT8 || alu || is_seed(op);
+  endfunction
+
+  // Watch the partition's front-end clocks and register-file reads
+  // These clocks must rise exactly for the micro-ops that need them, so a register that loads
+  // when it need not fails here even though no output changes.
+  localparam int GATES = 11;
+
+  string            gate_names [GATES] = '{"row", "control data", "unit data", "lane 0 A", "lane 0 B",
+                                          "lane 0 C", "lane 1 A", "lane 1 B", "lane 1 C", "lane 0 unit",
+                                          "lane 1 unit"};
+  logic [GATES-1:0] gate_clock;
+  logic [GATES-1:0] expected_gates;
+  logic [1:0]       front_next = '0;
+  logic [6:0]       back_next = '0;
+  logic [6:0]       back_pending = '0;
+  logic [1:0]       unit_next = '0;
+  logic [1:0]       unit_middle = '0;
+  logic [1:0]       unit_pending = '0;
+  logic             scan_before = 1'b0;
+  logic [2:0]       reads_next = '0;
+  logic [2:0]       expected_reads;
+  int               gate_rises [GATES];
+  int               gate_edges [GATES];
+  int               gate_idle [GATES];
+  int               gate_errors [GATES];
+  int               read_errors [3];
+
+  assign gate_clock = {dut.u_lane1.unit_clk, dut.u_lane0.unit_clk, dut.u_lane1.c_clk, dut.u_lane1.b_clk, dut.u_lane1.a_clk, dut.u_lane0.c_clk,
+                       dut.u_lane0.b_clk, dut.u_lane0.a_clk, dut.u_ctrl.unit_data_clk, dut.u_ctrl.data_clk,
+                       dut.row_clk};
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate_rises
+    always @(posedge gate_clock[gate]) begin
+      gate_rises[gate]++;
+    end
+  end
+
+  // Work out what the micro-op on the pins needs
+  // The row and control data registers load one edge after the pin register, the unit data and
+  // operand registers two edges after it and the one-stage results three edges after it. Every
+  // gate is open while the scan enable is set.
+  always @(posedge clk) begin
+    logic [3:0] loads;
+    logic       valid;
+    valid = uop_valid === 1'b1;
+    expected_reads = reads_next;
+    expected_gates = {unit_next, back_next, front_next} | {GATES{scan_before}};
+    back_next = back_pending;
+    unit_next = unit_middle;
+    unit_middle = unit_pending & {2{rst_n === 1'b1}};
+    unit_pending = {2{valid && rst_n === 1'b1 && depth_of(uop_op) == 1}};
+    loads = valid && rst_n === 1'b1 ? register_loads(uop_op) : 4'b0000;
+    back_pending = {loads[3:1], loads[3:1], loads[0]};
+    front_next = {valid, valid && (uop_sel_a == ROW || uop_sel_b == ROW || uop_sel_c == ROW)};
+    reads_next = valid && scan_en === 1'b0
+                 ? rf_reads(uop_op) & {uop_sel_c == 3'd0, uop_sel_b == 3'd0, uop_sel_a == 3'd0} : 3'b000;
+    scan_before = scan_en;
+  end
+
+  // Compare the rises and the read enables of the cycle with the micro-ops
+  always @(negedge clk) begin
+    if (clock_edges >= 3) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        if ($isunknown(expected_gates[gate]) || gate_rises[gate] != int'(expected_gates[gate])) begin
+          gate_errors[gate]++;
+          if (gate_errors[gate] <= 5) begin
+            $display("  FAIL edge %0d %s clock: %0d rises, expected %b", clock_edges, gate_names[gate],
+                     gate_rises[gate], expected_gates[gate]);
+          end
+        end else if (expected_gates[gate]) begin
+          gate_edges[gate]++;
+        end else begin
+          gate_idle[gate]++;
+        end
+      end
+      for (int port = 0; port < 3; port++) begin
+        if (enabled_at_edge[2 * port] !== expected_reads[port]) begin
+          read_errors[port]++;
+          if (read_errors[port] <= 5) begin
+            $display("  FAIL edge %0d %s enable %b, expected %b", clock_edges, port_names[2 * port],
+                     enabled_at_edge[2 * port], expected_reads[port]);
+          end
+        end
+      end
+    end
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_rises[gate] = 0;
+    end
+  end
+
+  task automatic report_gate_clocks();
+    for (int gate = 0; gate < GATES; gate++) begin
+      $display("%s clock: %0d edges, %0d idle cycles, %0d wrong cycles", gate_names[gate], gate_edges[gate],
+               gate_idle[gate], gate_errors[gate]);
+      report(gate_errors[gate] == 0, {gate_names[gate], " clock rises only when a micro-op needs it"},
+             64'(gate_errors[gate]), 64'h0);
+      report(gate_edges[gate] > 0, {gate_names[gate], " clock edges seen"}, 64'(gate_edges[gate]), 64'h1);
+      report(gate_idle[gate] > 0, {gate_names[gate], " idle cycles seen"}, 64'(gate_idle[gate]), 64'h1);
+    end
+    for (int port = 0; port < 3; port++) begin
+      $display("%s enable: %0d wrong cycles", port_names[2 * port], read_errors[port]);
+      report(read_errors[port] == 0, {port_names[2 * port], " enabled only for a micro-op that reads it"},
+             64'(read_errors[port]), 64'h0);
+    end
+  endtask
+
   // Drive an idle cycle with random fields
   task automatic drive_idle();
     uop_valid = 1'b0;
@@ -957,6 +1087,21 @@ module vpu_pair_tb;
     add(u);
   endfunction
 
+  // Take operand A from the row bus, as reductions of a scratchpad row do
+  function automatic void row_a(input logic [5:0] op, input logic [4:0] rd, input logic [4:0] rb, input logic [4:0] rc,
+                                input logic [31:0] low, input logic [31:0] high, input logic [1:0] mask);
+    uop_t u;
+    u = blank(op, 1'b0);
+    u.rd = rd;
+    u.rb = rb;
+    u.rc = rc;
+    u.kind_a = ROW;
+    u.row = {high, low};
+    u.mask = mask;
+    u.wen = depth_of(op) > 0;
+    add(u);
+  endfunction
+
   // Write while the scan enable is set, which the macros must ignore
   function automatic void scan_write(input logic thread, input logic [4:0] rd, input logic [31:0] low, input logic [31:0] high);
     uop_t u;
@@ -1242,6 +1387,20 @@ module vpu_pair_tb;
     psum(OP_PSUMI, 0, 12, 2'b10);
     pause(10);
 
+    section("row a");
+    row_a(OP_VADD, 11, 3, 11, 32'h0000_1000, 32'h7FFF_0001, 2'b11);
+    row_a(OP_VXOR, 12, 1, 12, 32'hFFFF_0000, 32'h0F0F_F0F0, 2'b11);
+    row_a(OP_FMA, 13, 5, 6, 32'h4000_0000, 32'hC040_0000, 2'b11);
+    row_a(OP_DOT8, 14, 7, 3, 32'h0102_FF80, 32'h7F80_0203, 2'b11);
+    row_a(OP_VCMPLT, 0, 3, 0, 32'h8000_0000, 32'h7FFF_FFFF, 2'b11);
+    row_a(OP_STORE, 0, 0, 0, 32'h1357_9BDF, 32'h2468_ACE0, 2'b11);
+    row_a(OP_PSUMI, 0, 0, 0, 32'h0000_0007, 32'h0000_0030, 2'b11);
+    row_a(OP_PSUMI, 0, 0, 0, 32'h0000_0007, 32'h0000_0030, 2'b10);
+    row_a(OP_PSUMF, 0, 0, 0, 32'h3FC0_0000, 32'h4020_0000, 2'b11);
+    row_a(OP_PSUMF, 0, 0, 0, 32'h3FC0_0000, 32'h4020_0000, 2'b01);
+    store_all();
+    pause(10);
+
     section("random");
     for (int thread = 0; thread < 2; thread++) begin
       for (int register = 1; register <= 16; register++) begin
@@ -1285,6 +1444,8 @@ module vpu_pair_tb;
     run_steps();
     group("rf clocks");
     report_port_clocks();
+    group("gated clocks");
+    report_gate_clocks();
     group("");
     report(bypass_r > 0, "operands taken from R", 64'(bypass_r), 64'h1);
     report(bypass_wb > 0, "operands taken from WB", 64'(bypass_wb), 64'h1);

@@ -1,0 +1,137 @@
+Mutant survivors
+================
+
+Sign-off inserts single-bit faults (mutants) into the RTL of each level and
+runs the top-level testbench against each of them. That testbench sees only
+the unit's ports, so a mutant survives it when all it changes is a clock, a
+register load whose value nothing uses, or a path that the sequencer never
+drives. Each survivor is answered here by a unit test that fails on it, or
+else by a proof of equivalence.
+
+The unit tests reach inside the design. The partition unit test
+(``tests/unit/run_pair.sh``) compares every clock of the partition's front
+end with the micro-ops on its pins: the row and control data registers, the
+unit data register, the A, B and C operand registers and the one-stage result
+register of each lane, and the read and write clocks of the three register
+files. It also checks that each register-file read port is enabled only for a
+micro-op that reads that operand from it. The smoke test of the top
+(``tests/unit/run_top_units.sh``) requires every gated clock of the top to
+rise with ``clk``, and the ring domain's clock to follow ``ring_clk`` in
+functional mode and the top's phase alone in test mode.
+
+Sign-off results
+----------------
+
+Both levels were run with ``--only mutants,coverage`` on the RTL whose
+register-file port clocks are gated by the port enables. Both checks pass at
+both levels. No mutant was drawn in the register-file clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught, all modules
+     - Mutants caught, control logic
+     - Survivors
+   * - ``vpu_pair``
+     - 100 % (635 of 635)
+     - 100 % (423 of 423)
+     - 29 of 30, with 4 more proved equivalent
+     - 20 of 20, with 4 more proved equivalent
+     - 1
+   * - ``conure_vpu``
+     - 99.7 % (1623 of 1628)
+     - 99.6 % (842 of 845)
+     - 27 of 30
+     - 20 of 20, with 1 more proved equivalent
+     - 3
+
+Survivors
+---------
+
+A test kills a mutant when it fails with the mutant's change applied to a
+copy of the RTL and passes on the RTL itself. The copy is never committed.
+None of the survivors needed a proof of equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 40
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Reason
+   * - ``vpu_pair`` 12
+     - ``is_alu`` stuck at 1 in ``need_c`` (``rtl/vpu_pair_ctrl.sv``), so
+       every micro-op reads C from its register file and loads the C
+       registers
+     - Killed by the partition unit test (1720 passed, 6 failed)
+     - Only power changes. The C operand clocks of both lanes rise for
+       compares, stores and reductions (767 wrong cycles each), and the read
+       port of ``u_rf_c`` is enabled for them (116 wrong cycles).
+   * - ``conure_vpu`` 23
+     - Clock inverted at the clock-gate cell of ``u_store.u_even_gate``, so
+       the even row of a line store is buffered at the falling edge of
+       ``clk``
+     - Killed by the smoke test (1 failed)
+     - The buffer takes the same data half a cycle early, which no output
+       shows in a zero-delay simulation. The gated clock rose three times
+       without ``clk``.
+   * - ``conure_vpu`` 25
+     - Row select of lane 1's A mux stuck at 0 (``u_pair0.u_mux_a1``)
+     - Killed by the partition unit test (1714 passed, 12 failed)
+     - The sequencer takes A from the row only for reductions, which do not
+       read lane 1's A register, so the top level cannot show it. The
+       partition accepts the row on A for every micro-op, and the unit test
+       now takes A from the row for integer, FMA, DOT8, compare, store and
+       reduction micro-ops.
+   * - ``conure_vpu`` 29
+     - ``test_mode`` stuck at 0 at the inverter of the ring clock mux, so
+       ``ring_clk`` still reaches the ring domain in test mode, ORed with the
+       top's phase
+     - Killed by the smoke test (1 failed)
+     - Functional mode is unchanged. The smoke test keeps ``ring_clk``
+       running in test mode, and 10 of its 36 samples of the ring domain's
+       clock were wrong.
+
+Power-saving loads
+------------------
+
+Sign-off proved the following partition mutants equivalent and replaced
+them, because no output changes. Each of them makes a clock toggle when it
+need not, and the partition unit test now fails on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 30 15
+
+   * - Mutant
+     - Change
+     - Clock that toggles
+     - Wrong cycles
+   * - 0
+     - ``uop_valid && (...)`` stuck at 1 in ``s2_issue``
+     - ``u_ctrl.unit_data_clk``
+     - 1061
+   * - 6
+     - Scan enable inverted at the SE pin of ``u_lane1.u_gate_unit`` (the
+       copy changes both lanes)
+     - Unit result clock of each lane
+     - 1353
+   * - 19
+     - ``uop_sel_b == 3'd3`` stuck at 1 in ``row_load``
+     - ``row_clk``
+     - 1025
+   * - 32
+     - ``load_b`` stuck at 1
+     - B operand clock of each lane
+     - 1101
+   * - 111
+     - ``uop_valid && need_b`` stuck at 1 in ``load_b``
+     - B operand clock of each lane
+     - 1094
+
+The write-back clocks and the clocks of the FMA and DOT8 pipelines are not
+compared with the micro-ops.

@@ -88,6 +88,8 @@ Open, with figures in `signoff/pending` and `runs/`:
 - [doc/backend.rst](doc/backend.rst): the back-end stages.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the
   tests that cover them.
+- [doc/mutants.rst](doc/mutants.rst): the mutants that survive sign-off's
+  testbench, and the unit tests that kill them.
 - [runs/](runs/): the table of runs and a record of each decisive run.
 - [tools/README.rst](tools/README.rst): the tools, their versions and which
   one runs each step.
