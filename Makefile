@@ -151,19 +151,9 @@ $(PAIR_VIEWS) &: $(FLOW)/vpu_pair/views.md5
 		STAGE_OUT=$(FLOW)/vpu_pair/views $(PNR) flow/abstract.tcl > $(FLOW)/vpu_pair/views/$$corner.log 2>&1 || exit 1; \
 	done
 
-# Hand-off of each level: GDS, scan-inserted netlist, parasitics and the
-# constraints of every mode, and the partition's abstract and timing views
-define copy_rule
-$(1): $(2)
-	@mkdir -p $$(@D)
-	@cp $$< $$@
-endef
-handoff_sources = $(FLOW)/$(1)/$(1).gds $(FLOW)/$(1)/finish.v $(FLOW)/$(1)/finish.spef \
-	$(wildcard constraints/$(1)_*.sdc) $(if $(filter vpu_pair,$(1)),$(PAIR_VIEWS))
-handoff_name = $(HANDOFF)/$(1)/$(patsubst finish.%,$(1).%,$(notdir $(2)))
-handoff_files = $(foreach source,$(call handoff_sources,$(1)),$(call handoff_name,$(1),$(source)))
-$(foreach level,$(LEVELS),$(foreach source,$(call handoff_sources,$(level)),\
-	$(eval $(call copy_rule,$(call handoff_name,$(level),$(source)),$(source)))))
+# Hand-off of each level: GDS, scan-inserted netlist, parasitics, views and
+# standalone constraints of every mode, and the chain definitions
+include handoff.mk
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 place: $(foreach level,$(LEVELS),$(level)-place)

@@ -226,7 +226,9 @@ vias there and the partition's own drop is signed off from there.
 Hand-off
 --------
 
-``make handoff`` collects each level in ``build/handoff/LEVEL/``.
+``make handoff`` collects each level in ``build/handoff/LEVEL/``, and the
+chain and phase definitions of both levels in
+``build/handoff/scan_chains.json``. A clean run builds both levels first.
 
 .. list-table::
    :header-rows: 1
@@ -240,13 +242,50 @@ Hand-off
      - Netlist with the scan chains, without fillers
    * - ``LEVEL.spef``
      - Extracted parasitics, for every corner
-   * - ``LEVEL_common.sdc``, ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,
-       ``LEVEL_capture.sdc``
-     - Constraints of each mode
-   * - ``vpu_pair.lef``
-     - Abstract of the partition
-   * - ``vpu_pair_SS.lib``, ``vpu_pair_TT.lib``, ``vpu_pair_FF.lib``
-     - Timing views of the partition
+   * - ``LEVEL.lef``
+     - Abstract
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing views
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - Standalone constraints of each mode
+   * - ``signoff/``
+     - Hold reports at FF of every mode and IR reports of the func and
+       shift workloads, from ``make handoff-reports``
+
+The top's views are written by ``flow/views.tcl`` in the same way as the
+partition's, one corner a session, in capture mode and without port drivers
+or derates. Case analysis is left out as well, so that ``test_mode`` stays
+free and the view keeps the arcs of ``ring_clk`` beside those of the scan
+phases.
+
+``scripts/standalone_sdc.tcl`` reads each mode's constraints once on the
+finished layout at SS, behind the clock tree, and writes them out as
+resolved. The written file sources nothing and needs neither the sign-off
+helper nor a path of this machine. Each port delay keeps the register that
+the helper chose as its ``-reference_pin``, so a port budget still counts
+from the mean clock arrival.
+
+Run ``make handoff-reports`` after ``make signoff`` and the shift power runs,
+which you start with ``-D power=shift`` and ``--out build/signoff/LEVEL_shift``.
+``scripts/collect_signoff.py`` stops without copying anything when a run or
+a report is missing. Each copy begins with the run's name, verdict and the
+time its ``report.json`` was written, and with the run's inputs that have
+changed since.
+
+``make handoff-check`` reads the hand-off folders as an integrator would and
+fails on any of these:
+
+* a LEF outline that differs from the GDS cell's bounding box, a LEF pin
+  shape without GDS metal of its layer on the pin's own labelled net, a GDS
+  label without a LEF pin, or GDS metal outside the LEF's pins and
+  obstructions of its layer,
+* a Liberty pin or a LEF pin whose name, direction or bus width differs
+  from the netlist's ports,
+* any warning or error when a mode's constraints are read into a fresh
+  OpenSTA session with the netlist, its SPEF and the SS Liberty (the kit's
+  own Liberty warnings aside),
+* a chain in ``scan_chains.json`` whose ports, phase, length, flops or
+  inversion parity do not agree with the netlists.
 
 Reports
 -------

@@ -109,4 +109,7 @@ The test command, which CI runs, is:
 collects GDS, LEF, Liberty, netlists, SPEF and SDC per level under
 `build/handoff/`). `make signoff` runs the whole sign-off of both levels and
 the project's own netlist checks (`make scan-sim xsim flat-timing targets`).
+After it, `make handoff-reports` adds the sign-off's hold and IR reports to
+the hand-off, and `make handoff-check` checks the hand-off as an integrator
+would ([doc/backend.rst](doc/backend.rst)).
 `bash tests/run_bench.sh` runs the testbench alone.
