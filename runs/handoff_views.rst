@@ -9,7 +9,6 @@ about 6 s in a session of its own.
 .. code-block:: text
 
    views: conure_vpu at SS
-   [INFO LPN-0001] read_spef: wall 0.14 s, cpu 0.47 s, peak 470 MB
    views: wrote .../conure_vpu_SS.lib
 
 The abstract is 467.64 by 83.97 um with 1,413 pins (1,411 port bits, VDD and
