@@ -139,6 +139,7 @@ module conure_vpu_tb;
   string  test;
   int     seed;
   real    period_ns;
+  int     reset_cycles;
   longint watchdog_cycles;
   int     gap_percent;
   int     res_ready_percent;
@@ -729,7 +730,9 @@ module conure_vpu_tb;
   endtask
 
   // Apply both resets together
-  task automatic reset_all();
+  // With a core reset length in cycles, rst_n rises after that many clk edges, and ring_rst_n
+  // still rises at its usual time.
+  task automatic reset_all(input int core_cycles);
     drive_on = 1'b0;
     checks_on = 1'b0;
     xcheck_on = 1'b0;
@@ -740,7 +743,14 @@ module conure_vpu_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     iss_valid = 1'b0;
-    #120.0;
+    fork
+      if (core_cycles > 0) begin
+        repeat (core_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      #120.0;
+    join
     u_memory.clear();
     @(negedge clk);
     rst_n = 1'b1;
@@ -1199,7 +1209,7 @@ module conure_vpu_tb;
       end
     end
 
-    reset_all();
+    reset_all(0);
     for (int s = 1; s < segment_count; s++) begin
       run_segment(s);
       ring_script(s);
@@ -1349,6 +1359,9 @@ module conure_vpu_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.176;
     end
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
+      reset_cycles = 0;
+    end
     driver_random = 32'hC0DE0001 ^ seed;
     sink_random = 32'hC0DE0002 ^ (seed * 7);
     scan_random = 32'hC0DE0003 ^ (seed * 13);
@@ -1361,7 +1374,7 @@ module conure_vpu_tb;
 
     load_case();
     configure();
-    reset_all();
+    reset_all(reset_cycles);
     $display("[%0t] both resets released, core out of reset after %0d edges", $time, exit_edges);
 
     case (test)

@@ -97,6 +97,9 @@ step "machine set-up" install_missing
 step "model self-test" python3 model/test_model.py
 step "cases match their generator" check_cases
 
+# Check that the power-up reset sequence clears every start state
+step "power-up reset sequence" env POWERUP_OUT=build/ci/powerup tests/powerup/run.sh
+
 # Check sources and bench of each level, then the bench against mutants
 for level in vpu_pair conure_vpu; do
   step "sign-off lock, design and bench: $level" \
