@@ -140,8 +140,9 @@ $(eval $(call level_rules,vpu_pair,,,))
 $(eval $(call level_rules,conure_vpu,$(PAIR_VIEWS),$(FLOW)/vpu_pair/vpu_pair.gds,$(FLOW)/vpu_pair/clock_report.log))
 
 # Partition views from the routed layout and its parasitics, one corner a
-# session
-$(FLOW)/vpu_pair/views.md5: $(FLOW)/vpu_pair/finish.odb $(FLOW)/vpu_pair/finish.spef flow/abstract.tcl $(call level_inputs,vpu_pair) FORCE
+# session. The abstract's supply pins follow the top's M6 straps.
+$(FLOW)/vpu_pair/views.md5: $(FLOW)/vpu_pair/finish.odb $(FLOW)/vpu_pair/finish.spef flow/abstract.tcl $(call level_inputs,vpu_pair) \
+		flow/conure_vpu.cfg.tcl FORCE
 	@$(STAMP)
 $(PAIR_VIEWS) &: $(FLOW)/vpu_pair/views.md5
 	@echo "views: vpu_pair"
@@ -332,13 +333,25 @@ targets: verify-stages
 		grep "^targets:" $(VERIFY)/targets/$$level.log; \
 	done; exit $$status
 
-# Sign-off of every level from this checkout, the partition first because the
-# top reads its views, then the project's own netlist checks. Each level's
-# whole run writes to its own folder under build/signoff.
+# Feed points and workloads of the IR runs, written again from the finished
+# layouts by the commands on the second line of each include. The top's shift
+# include takes the partition's power from the partition's shift run.
+POWER_INCLUDES := $(foreach level,$(LEVELS),$(foreach power,func shift,signoff/$(level)_$(power)_power.toml))
+power-includes-%:
+	@sed -n 2p $(filter %$*_power.toml,$(POWER_INCLUDES)) | sed 's/^# //' | sh -e
+
+# Sign-off of every level in each power workload from this checkout, the
+# partition first because the top reads its views and its runs' power, then
+# the project's own netlist checks and the hand-off reports. Each whole run
+# writes to its own folder under build/signoff.
 signoff: handoff
 	@status=0; \
+	$(MAKE) power-includes-vpu_pair_func power-includes-vpu_pair_shift power-includes-conure_vpu_func || status=1; \
 	signoff run signoff/vpu_pair.toml --out build/signoff/vpu_pair -j 8 || status=1; \
+	signoff run signoff/vpu_pair.toml -D power=shift --out build/signoff/vpu_pair_shift -j 8 || status=1; \
+	$(MAKE) power-includes-conure_vpu_shift || status=1; \
 	signoff run signoff/conure_vpu.toml --out build/signoff/conure_vpu -j 8 || status=1; \
-	$(MAKE) -k scan-sim xsim flat-timing targets || status=1; \
+	signoff run signoff/conure_vpu.toml -D power=shift --out build/signoff/conure_vpu_shift -j 8 || status=1; \
+	$(MAKE) -k scan-sim xsim flat-timing targets handoff-reports || status=1; \
 	exit $$status
 .PHONY: signoff

@@ -38,12 +38,14 @@ set top_routing_layer M7
 
 # Power grid
 # The M6 straps of both nets alternate at an even pitch along the whole
-# strip. Over the end partitions and the west column a second set lies
-# halfway between them, where few signals run along the strip.
+# strip. Over u_pair3 a second set lies halfway between them. About 760 nets
+# run from the west column along u_pair0 on M6, so the west end keeps the
+# sparser pattern.
 set grid_script flow/conure_vpu_grid.tcl
-set m6_strap_width 0.544
+set m6_strap_width 0.288
 set m6_strap_pitch 5.12
 set m6_strap_offset 1.0
+set m6_dense_instances {u_pair3}
 set m6_sparse_instances {u_pair1 u_pair2}
 set m6_power_share_max 30
 
