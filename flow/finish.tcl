@@ -27,7 +27,7 @@ set markers [report_markers finish $out.drc]
 # extraction, which drops the router's patches
 write_db $::env(STAGE_OUT)
 write_def $out.def
-write_verilog -remove_cells $fill_cells $out.v
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $out.v
 
 # Extract once, since ASAP7 has a single set of RC rules for every corner.
 # Where the check above left markers, extract despite the shorts and opens

@@ -17,6 +17,7 @@ set slvt_share_max 0.35
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set core_utilization 0.54
+set frozen_width 70.47
 set utilization_tolerance 4
 set strip_height 84.0
 set macro_halo 1.0

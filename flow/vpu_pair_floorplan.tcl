@@ -35,6 +35,12 @@ set rows [expr {int($strip_height / $row_height)}]
 set height [expr {$rows * $row_height}]
 set sites [expr {int(ceil(($cell_area + $macro_area) / $core_utilization / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
+
+# Keep the outline of the RTL freeze, which the top is built around
+if {[info exists frozen_width]} {
+    puts [format "floorplan: %.2f um wide at the set utilization, %.2f um as frozen" $width $frozen_width]
+    set width $frozen_width
+}
 puts [format "floorplan: %.0f um2 of cells and %.0f um2 of macros in %.2f x %.2f um" $cell_area $macro_area $width $height]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 
