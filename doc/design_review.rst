@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements alone, by working
-concrete cases through it. Each row gives the failing case, its severity, the
+concrete cases through it, and its power plan once more after the first full
+pass (R14 to R18). Each row gives the failing case, its severity, the
 change made, and the test or run that covers it. Runs named ``+test=...`` are
 runs of the top-level testbench.
 
@@ -94,7 +95,7 @@ runs of the top-level testbench.
        power stacks competed for it
      - medium
      - Via stacks over ``u_pair1`` and ``u_pair2`` confined to north and
-       south bands
+       south bands (withdrawn by R15)
      - Top global route without overflow; floorplan check (first full pass)
    * - R13
      - With a fifth FMA stage, five accumulators stall a single-thread stream
@@ -102,6 +103,49 @@ runs of the top-level testbench.
      - TFMA keeps as many accumulators as the dependent distance; the FMA has
        four stages, so five suffice
      - ``+test=workload``
+   * - R14
+     - With one bump row each rail has a bump every 100 um, and a strip end
+       lies 99 um from its rail's nearest bump
+     - high
+     - The tile provides two rows wholly over the outline, in a
+       checkerboard, at a pitch that is a multiple of 50 um; each rail is
+       signed off at its worst alignment in that window
+     - Sign-off IR of both levels in both workloads (``conure_vpu_s05``,
+       ``conure_vpu_s05_shift``, ``vpu_pair_s06``, ``vpu_pair_s06_shift``);
+       estimates of all eight alignments; single-row run
+       ``conure_vpu_s05_single``
+   * - R15
+     - Via stacks only in two bands over ``u_pair1`` and ``u_pair2`` fed the
+       partitions' M5 straps from up to 28 um away
+     - high
+     - M6 straps along the whole strip, at most 30% of the M6 tracks in the
+       middle, a via at every crossing with a partition pin strap, inside
+       the M6 strap; the partition's pins are its whole M5 straps, fed at
+       those crossings
+     - Floorplan check (vias inside M6 straps, M6 share); top global route
+       without overflow; sign-off IR of both levels
+   * - R16
+     - Sign-off added the macro estimates on top of the macros' own Liberty
+       power
+     - high
+     - Nothing is added to the register file, 1.5 mW to each bank; each
+       register-file port is clock gated
+     - Sign-off power of both levels; partition unit test of the gated
+       port clocks
+   * - R17
+     - The top's shift IR counted each partition at its functional power
+     - medium
+     - The top's shift include takes the partition's power from the
+       partition's shift run, and each workload is a whole run
+     - ``conure_vpu_s05_shift``
+   * - R18
+     - At the east end with rows at 8 and 58 um, ``u_pair3``'s register files
+       are far from their rail's pad
+     - high
+     - M8 and M9 at the widest straps, register-file clock gating, the
+       abutting pin pieces at the top's crossings
+     - Estimates of the east-end cases; sign-off IR of the top at each
+       rail's worst alignment
    * - S1
      - The phase generator starts at whichever edge first samples
        ``test_mode``, and no port tells the tester which, so the scan ports

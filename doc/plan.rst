@@ -444,40 +444,89 @@ Power grid and IR drop
 ----------------------
 
 The limit is 3% per rail at 1.25 times each mode's peak. Static drop is linear
-in current, so this equals 2.4% at the peak itself, shared as 1.8% for the
-top (bumps to partition pins and top cells) and 0.6% inside the partition
+in current, so this equals 2.4% at the peak itself, shared as 1.9% for the
+top (bumps to partition pins and top cells) and 0.5% inside the partition
 (its pins to its cells). The functional peak is both threads streaming FMAs
-with scratchpad rows; the shift peak is shift with every clock gate open.
-Macro power is taken as 1.5 mW per ``fakeregfile_64x64`` and 4 mW per
-``fakeram7_64x256``, at SS.
+with scratchpad rows, and the shift peak is shift with every clock gate open.
+Power and drop are taken at SS. The register file counts its Liberty view's
+power (about 4.7 mW at the functional peak with both ports clocked), which
+is above the 1.5 mW estimate, and each scratchpad bank counts its view's
+2.55 mW plus 1.5 mW, the 4 mW estimate.
+
+Each register-file port has its own clock gate behind the wrapper, enabled
+by the port's enable, so an idle port takes no clock edge.
+
+Bumps
+~~~~~
 
 Feed points are only the bumps over the outline: 50 um pitch, VDD and VSS
-alternating, each feeding the M9 straps under its landing pad (assumed 16 um
-square). Where the tile's bump array falls on the strip is not fixed, so each
-rail is signed off at its own worst alignment: a single row 8 um off the
-centre line, and along the strip the offset that puts a strip end farthest
-(about 99 um) from that rail's nearest bump. The integration notes state the
-alignment and the resulting sources.
+alternating, each feeding the M9 straps under its 16 um landing pad. The
+block needs two rows over its outline, in a checkerboard, so that each rail
+has a bump in every 50 um column, alternately in the two rows. The tile pitch
+is a multiple of 50 um, and the southern row's centre lies 8 to 25.97 um from
+the south edge. Each rail is signed off at its own worst alignment inside
+that window: rows at 8 and 58 um or at 25.97 and 75.97 um, and along the
+strip the offset that leaves the west or the east end 58 um from the nearest
+column, with the rail's bump of that column in either row. The register files
+stand along the north edge and the banks along the south edge, so the two
+row pairs are not mirror cases.
 
-- Top grid. M9 straps of each net every 12 um, so that a landing pad
-  anywhere covers one, and dense M8 straps along the whole strip (1.8 um
-  every 6 um) carry current between bumps. Over ``u_pair1`` and ``u_pair2``, where
-  M6 carries signals, the via stacks down to the partitions' M5 power pins
-  are confined to a northern and a southern band, leaving a middle band of M6
-  free for signals. Over ``u_pair0``, ``u_pair3`` and the strip ends, where
-  few signals run, horizontal M6 power straps carry current to the ends.
-- Partition grid. M1 and M2 rails, M3 and M5 straps every 2.7 um, M5
-  straps over the RF macros' M4 power stripes. The partition's power pins
-  are its M5 straps only where the top's via bands land (its abstract
-  carries no other supply pin shape), and its own IR run takes its sources
-  there, so the drop along the M5 straps between the bands counts against
-  the partition's 0.6%. Each pin strap has a second M5 strap of its net
-  beside it (0.312 um, 0.096 um apart, with copies of its via stacks) in the
-  rows below the macros and over each macro whose M4 stripes it crosses.
-  The second straps stay out of the macros' pin channels, where M5 is the
-  only vertical routing layer. M3 straps lie between the M5 straps,
-  since M3 and M5 stacked on each other leave long M4 wires that break the
-  M4 width rule.
+A single row cannot feed the strip. Each rail then has a bump every 100 um,
+and a strip end lies up to 99 um from its rail's nearest bump.
+
+Top grid
+~~~~~~~~
+
+=====  ==========================================================================
+Layer  Straps
+=====  ==========================================================================
+M9     2 um of each net every 6 um (1 um spacing), power only; a landing pad
+       always covers two whole straps of its own net
+M8     2 um of each net every 6 um, power only, along the whole strip
+M7     0.544 um of each net every 10.8 um, ties M8 to M6
+M6     0.288 um of each net every 5.12 um along the whole strip, alternating;
+       a second set between them over ``u_pair3``
+M5     0.12 um of each net every 2.7 um in the top region and the west column
+=====  ==========================================================================
+
+Over ``u_pair1``, ``u_pair2`` and the top region the M6 straps take SHARE of
+the M6 tracks (a track counts as taken where a signal wire on it would come
+within the minimum spacing of a strap). The floorplan check holds this share
+to at most 30%. The west end keeps the same pattern, because about 760 nets
+run from the west column along ``u_pair0`` on M6. With the second set over
+``u_pair0`` and the west column as well (and 0.544 um straps), the global
+router counted 486 tracks across the west column's edge for those nets and
+stopped with congestion. Every crossing of an M6 strap with a partition's M5 pin strap of the
+same net has a via, and that via lies inside the M6 strap, so it takes no
+signal track. The M6-to-M7 and M8-to-M9 vias use a cut pitch of 0.078 um and
+0.114 um, since the default arrays break the cut spacing rules.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+M1 and M2 rails, M3 and M5 straps every 2.7 um, and M5 straps over the
+register files' M4 power stripes. The partition's supply pins are its whole
+M5 straps. The partition's own IR run is fed where the top's M6 straps cross
+them over ``u_pair1`` and ``u_pair2``, the sparser pattern, taken from the
+top's grid settings, so the drop along M5 between two M6 straps counts
+against the partition. Each pin strap has a second M5 strap of its net beside
+it (0.312 um, 0.096 um apart) in the rows below the macros and over each
+register file whose M4 stripes it crosses. Over a register file the second
+strap carries two copies of the pin strap's vias, so each macro's current
+enters the grid through twice the cuts of the pin straps alone. The second
+straps stay out of the macros' pin channels, where M5 is the only vertical
+routing layer. M3 straps lie between the M5 straps, since M3 and M5 stacked
+on each other leave long M4 wires that break the M4 width rule.
+
+The abstract draws each pin strap as abutting pieces, one centred on each
+crossing with a top M6 strap of its net. The top's drop analysis joins a
+block's current to the centre of each of its pin shapes, so with one shape a
+strap the current would enter halfway up each strap and run along it to the
+top's vias, a drop that the partition's own run already counts. Note that the
+analysis also ties all pin shapes of a block together, so at the top each
+partition behaves as one node fed at all its crossings. The partition's own
+run makes the same assumption from the other side, since it is fed at those
+crossings at one voltage.
 
 Test
 ----
