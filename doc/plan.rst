@@ -489,7 +489,7 @@ M6     0.288 um of each net every 5.12 um along the whole strip, alternating;
 M5     0.12 um of each net every 2.7 um in the top region and the west column
 =====  ==========================================================================
 
-Over ``u_pair1``, ``u_pair2`` and the top region the M6 straps take SHARE of
+Over ``u_pair1``, ``u_pair2`` and the top region the M6 straps take 15.1% of
 the M6 tracks (a track counts as taken where a signal wire on it would come
 within the minimum spacing of a strap). The floorplan check holds this share
 to at most 30%. The west end keeps the same pattern, because about 760 nets
