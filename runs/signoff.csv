@@ -18,15 +18,30 @@ conure_vpu,wire_length_um,445018
 vpu_pair,bench_fma_per_kcycle,1000
 vpu_pair,bench_window_end_ns,8377
 vpu_pair,bench_window_start_ns,6857
-vpu_pair,cell_area_um2,2664.9
+vpu_pair,cell_area_um2,2629.2
 vpu_pair,core_area_um2,5917.37
 vpu_pair,die_area_um2,5917.37
 vpu_pair,excepted_endpoints,0
 vpu_pair,exceptions,2
-vpu_pair,hold_slack_ns,0.010184
+vpu_pair,hold_slack_ns,0.007649
 vpu_pair,period_ns,1.176
-vpu_pair,power_mw,26.0756
-vpu_pair,setup_slack_ns,0.021769
-vpu_pair,synth_cells,18039
-vpu_pair,timed_endpoints,16866
-vpu_pair,wire_length_um,137160
+vpu_pair,power_mw,18.7047
+vpu_pair,setup_slack_ns,0.031702
+vpu_pair,synth_cells,18078
+vpu_pair,timed_endpoints,16458
+vpu_pair,wire_length_um,133779
+vpu_pair_shift,bench_fma_per_kcycle,1000
+vpu_pair_shift,bench_window_end_ns,8377
+vpu_pair_shift,bench_window_start_ns,6857
+vpu_pair_shift,cell_area_um2,2629.2
+vpu_pair_shift,core_area_um2,5917.37
+vpu_pair_shift,die_area_um2,5917.37
+vpu_pair_shift,excepted_endpoints,0
+vpu_pair_shift,exceptions,2
+vpu_pair_shift,hold_slack_ns,0.007649
+vpu_pair_shift,period_ns,1.176
+vpu_pair_shift,power_mw,2.95001
+vpu_pair_shift,setup_slack_ns,0.031702
+vpu_pair_shift,synth_cells,18078
+vpu_pair_shift,timed_endpoints,16458
+vpu_pair_shift,wire_length_um,133779
