@@ -24,7 +24,7 @@ previous_eco_test := eco.odb
 previous_finish := eco_test.odb
 TIMED_STAGES := cts route eco eco_test finish
 
-.PHONY: all synth place cts route gds views handoff images reports ci ci-flow ci-equivalence ci-top-synth check-floorplan signoff-early FORCE
+.PHONY: all synth place cts route gds views handoff images reports ci ci-flow ci-top-flow ci-equivalence ci-top-synth check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
 all: handoff images reports
 
@@ -168,8 +168,11 @@ images: $(foreach level,$(LEVELS),runs/$(level)_place.png runs/$(level)_route.pn
 check-floorplan: $(foreach level,$(LEVELS),$(FLOW)/$(level)/check_floorplan.log)
 
 # CI: the partition through global placement and the scan stitch, checked
-# in every mode, then legalized for the floorplan and scan check
+# in every mode, then legalized for the floorplan and scan check; the top
+# placed around the finished partition's views, for the floorplan, grid and
+# scan check
 ci-flow: vpu_pair-check
+ci-top-flow: $(FLOW)/conure_vpu/check_floorplan.log
 
 # Netlist of a placed level, written from its database
 $(FLOW)/%/place.v: $(FLOW)/%/place.odb flow/netlist.tcl

@@ -25,6 +25,18 @@ in the scratchpad. After that, either reset may be used alone. The core comes
 out of reset 64 to 68 ``clk`` cycles after ``rst_n`` rises, and ``iss_ready``
 tells you when.
 
+The scan-enable registers have no reset, so they can power up set, and then
+the first ``clk`` edges shift the chains instead of loading them. Hold
+``test_mode`` and ``scan_en`` low from before the first ``clk`` edge until
+``iss_ready`` rises, and keep ``rst_n`` low for at least 8 rising ``clk``
+edges. The first edge loads 0 into the top's scan-enable register, the
+partitions' registers follow on their own phase, and the reset synchronizers
+then need three more edges. With that sequence the unit behaves exactly as
+from a clean reset, whatever its power-up state (``tests/powerup``: 14 of 14
+starts, and 4 of the worst starts fail with 7 edges). The equivalence proofs
+of the netlists hold the scan enables at 0, so they do not cover these first
+edges.
+
 Memory channels
 ---------------
 

@@ -375,11 +375,13 @@ and a partition is one register, wire and repeaters, and one register. The
 longest such wire runs from the top region to the far edge of ``u_pair0`` or
 ``u_pair3``, about 215 um of M6. Of the 1.176 ns period, 35 ps is setup
 uncertainty and about 60 ps is the capturing register's setup and clock skew.
-The partition's constraints give the outside 65% of the period (764 ps) for
-inputs and outputs. That leaves about 320 ps inside the partition for the
-input buffer and the path from the pin to its register, or from the output
-register to the pin, and it leaves the top about 640 ps after clock-to-output
-for the repeated wire.
+The partition's constraints give the outside 62% of the period (729 ps) for
+inputs and outputs. The top spends it on its register's clock-to-output
+(about 60 ps at SS), the repeaters in the top region and the west column, and
+the last unrepeated run of up to 140 um of M6 (about 60 ps). The partition
+keeps the other 447 ps for its pin buffer, the wire to the port register,
+the register's setup and the uncertainty. The earliest arrival is the top
+register's clock-to-output at FF (20 ps).
 
 RF read path
 ------------

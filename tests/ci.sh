@@ -100,20 +100,22 @@ step "cases match their generator" check_cases
 # Check that the power-up reset sequence clears every start state
 step "power-up reset sequence" env POWERUP_OUT=build/ci/powerup tests/powerup/run.sh
 
-# Check sources and bench of each level, then the bench against mutants
+# Check sources and bench of each level, then the bench's coverage and its
+# catch of mutants
 for level in vpu_pair conure_vpu; do
   step "sign-off lock, design and bench: $level" \
     signoff_step "signoff/$level.toml" "build/ci/$level" --only lock,design,bench
   if ((step_passed)); then
-    step "sign-off mutants: $level" \
-      signoff_step "signoff/$level.toml" "build/ci/${level}_mutants" --only mutants
+    step "sign-off coverage and mutants: $level" \
+      signoff_step "signoff/$level.toml" "build/ci/${level}_mutants" --only coverage,mutants
   else
-    skip "sign-off mutants: $level" "the bench fails"
+    skip "sign-off coverage and mutants: $level" "the bench fails"
   fi
 done
 
 # Lay out the partition and prove its netlist
 step "partition flow through placement, with its checks" make ci-flow
+step "partition finished with its views, top through placement, with its floorplan and grid check" make ci-top-flow
 step "equivalence of the placed partition netlist to its RTL" make ci-equivalence
 
 # Judge constraints and taps early, the top on its synthesized netlist
