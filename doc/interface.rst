@@ -5,125 +5,196 @@ Conure-VPU executes vector and tensor instructions that the scalar core hands
 across the issue port. Two hardware threads share the unit. Each thread has 32
 vector registers of eight 32-bit elements (one element per lane), eight mask
 registers of eight bits, and in-order execution. The scratchpad of 128 rows of
-256 bits is shared by both threads. This page gives everything that you can
-see at the ports and registers, and it is the reference for the testbench and
-the reference model.
+256 bits is shared by both threads.
 
 Unless stated otherwise, every port is synchronous to the rising edge of
 ``clk``, every bus is little-endian, and every valid/ready pair transfers one
 item in each cycle in which both are high. A valid, once raised, is held with
-its data until the transfer. Ready may rise and fall freely.
+its data until the transfer, and only a reset can withdraw it (see Resets).
+Ready may rise and fall freely. Every output comes straight from a register,
+except ``scan_out``, which is gated by ``test_mode``.
 
 Top-level ports
 ---------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 10 60
+   :widths: 22 7 8 12 51
 
    * - Port
      - Dir
      - Width
+     - Clock
      - Function
    * - ``clk``
      - in
      - 1
+     - \-
      - Core clock, 850 MHz
    * - ``rst_n``
      - in
      - 1
+     - async
      - Core reset, active low, asynchronous assertion allowed
    * - ``iss_valid``, ``iss_ready``
      - in, out
      - 1, 1
+     - ``clk``
      - Issue handshake
    * - ``iss_thread``
      - in
      - 1
+     - ``clk``
      - Thread of the instruction
    * - ``iss_instr``
      - in
      - 64
+     - ``clk``
      - Instruction word
    * - ``iss_scalar``
      - in
      - 32
+     - ``clk``
      - Scalar operand of the instruction
    * - ``res_valid``, ``res_ready``
      - out, in
      - 1, 1
+     - ``clk``
      - Scalar result handshake
    * - ``res_thread``, ``res_data``
      - out
      - 1, 32
+     - ``clk``
      - Thread and value of a scalar result
    * - ``fill_req_valid``, ``fill_req_ready``
      - out, in
      - 1, 1
+     - ``clk``
      - Fill request handshake
    * - ``fill_req_addr``, ``fill_req_tag``
      - out
      - 26, 4
+     - ``clk``
      - Line address (64-byte lines) and tag of a fill request
    * - ``fill_valid``, ``fill_ready``
      - in, out
      - 1, 1
+     - ``clk``
      - Fill data handshake
    * - ``fill_tag``, ``fill_data``
      - in
      - 4, 512
+     - ``clk``
      - Tag of the request that the line answers, and the line
    * - ``store_valid``, ``store_ready``
      - out, in
      - 1, 1
+     - ``clk``
      - Store handshake
    * - ``store_addr``, ``store_data``
      - out
      - 26, 512
+     - ``clk``
      - Line address and line
    * - ``ring_clk``
      - in
      - 1
+     - \-
      - Register-ring clock, 50 MHz, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
-     - Ring reset, active low
+     - async
+     - Ring reset, active low, asynchronous assertion allowed
    * - ``ring_in_valid``, ``ring_in_ready``
      - in, out
      - 1, 1
-     - Incoming frame handshake, on ``ring_clk``
+     - ``ring_clk``
+     - Incoming frame handshake
    * - ``ring_in_frame``
      - in
      - 48
+     - ``ring_clk``
      - Incoming frame
    * - ``ring_out_valid``, ``ring_out_ready``
      - out, in
      - 1, 1
-     - Outgoing frame handshake, on ``ring_clk``
+     - ``ring_clk``
+     - Outgoing frame handshake
    * - ``ring_out_frame``
      - out
      - 48
+     - ``ring_clk``
      - Outgoing frame
    * - ``test_mode``
      - in
      - 1
+     - static
      - 0 in functional operation, 1 for scan shift and capture
    * - ``scan_en``
      - in
      - 1
+     - top's phase
      - Scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 40, 40
-     - Scan chain inputs and outputs
+     - chain's phase
+     - Scan chains, bits 8p+7:8p for ``u_pair<p>`` and bits 39:32 for the
+       top. ``scan_in`` is ignored while ``scan_en`` is 0, and ``scan_out``
+       is 0 while ``test_mode`` is 0
    * - ``scan_mark``
      - out
      - 1
+     - top's phase
      - Phase marker for the tester, 0 while ``test_mode`` is 0
 
 In a line, the even scratchpad row is bits 255:0 and the odd row bits 511:256.
 In a row, lane k holds bits 32k+31:32k.
+
+Port timing
+-----------
+
+The unit's constraints leave the following part of each period to the logic
+outside the unit. An input may arrive that long after the clock edge, and an
+output is captured that long before the next edge. Both are counted from the
+mean clock arrival at the unit's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Ports
+     - Clock
+     - Outside the unit
+   * - ``iss_``, ``res_``, and in functional mode ``scan_out`` and
+       ``scan_mark``
+     - ``clk``
+     - 530 ps of 1,176 ps
+   * - ``fill_``, ``store_``
+     - ``clk``
+     - 650 ps of 1,176 ps
+   * - ``ring_in_``, ``ring_out_``
+     - ``ring_clk``
+     - 10 ns of 20 ns
+
+``rst_n`` and ``ring_rst_n`` may change at any time. The timing of the scan
+ports in the test modes is given in the integration notes.
+
+Issue port
+----------
+
+The port takes at most one instruction per cycle, for the thread that
+``iss_thread`` names, and the order in which the two threads use the port is
+free. Each thread's instructions wait in a queue of the thread until the
+sequencer expands them. ``iss_ready`` is registered and is common to both
+threads. It is low in the cycle after any cycle in which either queue,
+together with an instruction taken at the edge that began that cycle, holds
+four instructions or more (instructions leaving the queue in that cycle are
+not counted). An instruction can still be taken in the last cycle before
+``iss_ready`` falls, so a queue can hold five. A thread whose queue does not
+drain, for example one disabled in CONTROL, therefore stops the port for the
+other thread as well.
 
 Instruction word
 ----------------
@@ -329,12 +400,21 @@ VFNMS) and a predicated VDOT8 take ``v[vd]`` as C and ignore ``vc``. Without
 Illegal instructions
 --------------------
 
-An instruction is illegal, and is dropped after setting the thread's bit of
-the ERROR register, when any of these holds: a reserved opcode; ``fmt`` of 2
-or 3 in the FMA family or TFMA; ``pred`` = 1 on VFMUL, VFADD, VFSUB or VRCP;
-``count`` = 0 on TFMA, TDOT8, TLOAD or TSTORE; ``vd`` above 27 on TFMA or
-TDOT8; ``row[0]`` = 1 on TLOAD or TSTORE; ``bsrc`` other than 1 on TFMA or
-TDOT8 (their B is always the row, and ``bsrc`` must say so).
+An instruction is illegal in any of these cases:
+
+- a reserved opcode,
+- ``fmt`` of 2 or 3 in the FMA family or TFMA,
+- ``pred`` = 1 on VFMUL, VFADD, VFSUB or VRCP,
+- ``count`` = 0 on TFMA, TDOT8, TLOAD or TSTORE,
+- ``vd`` above 27 on TFMA or TDOT8,
+- ``row[0]`` = 1 on TLOAD or TSTORE,
+- ``bsrc`` other than 1 on TFMA or TDOT8 (their B is always the row, and
+  ``bsrc`` must say so).
+
+An illegal instruction is dropped when it reaches the head of its thread's
+queue, and it sets the thread's bit of the ERROR register. The bit can
+therefore be set before the instruction just ahead of it has issued its last
+micro-operation.
 
 Numeric rules
 -------------
