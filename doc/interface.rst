@@ -485,9 +485,11 @@ LOG[j] = round(log2(1 + (j+0.5)/64) * 256):
 Order and sharing
 -----------------
 
-Each thread's instructions take effect in issue order, as if each completed
-before the next began, with the exceptions below. The two threads share only
-the scratchpad, the result port and the memory channels.
+Each thread's instructions take effect in the order in which they were taken
+at the port, as if each completed before the next began, with the exceptions
+below. Each thread has its own registers and masks. The two threads share the
+issue port, the sequencer, the scratchpad, the result port and the memory
+channels.
 
 .. list-table::
    :header-rows: 1
@@ -495,36 +497,62 @@ the scratchpad, the result port and the memory channels.
 
    * - Requests that meet
      - Outcome
+   * - Micro-operations of both threads ready to issue in one cycle
+     - The threads take turns, and thread 1 goes first after a reset. When
+       one thread has been held back, by the other thread or by a bank or
+       write-cycle reservation, while the other issued three
+       micro-operations, the other thread waits until the held one has
+       issued or stops being ready
    * - Register read after a write of the same thread, at any distance
-     - The new value. The sequencer stalls or bypasses, and the RF
-       never returns a value written in the same cycle
+     - The new value. The sequencer stalls or bypasses
+   * - Read and write of one register in one cycle
+     - The read takes the value being written from the bypass, and the
+       register file's read port stays idle, so the register file never
+       returns a value written in the same cycle. The two threads' registers
+       are separate rows of the register file and never meet
+   * - Two micro-operations due to write one register file in the same cycle
+       (units of different depth, either thread)
+     - The later one waits at issue, because the sequencer reserves the write
+       cycle when it issues a micro-operation
+   * - Predicate, mask instruction, MRD or compare on a mask that an
+       earlier compare of the thread writes
+     - Waits at issue until the compare's bits are in the mask
    * - Two threads' instructions on the scratchpad (VST, row operands, VMOV
        from a row)
-     - In issue order across both threads
-   * - Row operand of a row that an earlier VST writes
-     - The stored row. The read waits for the write
+     - In the order in which the sequencer issues their micro-operations
+   * - Row operand of a row that an earlier VST of either thread writes
+     - The stored row. The read waits at issue for the write
    * - VST with inactive lanes
-     - Read, merge and write of the row. No fill or other VST can change
-       that row between the read and the write
-   * - TLOAD or TSTORE after a VST of the same thread
-     - Sees the VST. The transfer starts after every earlier VST has written
+     - Read, merge and write of the row. The bank is reserved from the read
+       to the write, so no fill, store-engine read or other VST can touch
+       it in between
+   * - TLOAD or TSTORE after a VST of either thread
+     - Sees the VST. The transfer is handed to its engine only after every
+       earlier VST has written
    * - Row operand or VST on a row that an outstanding TLOAD writes
-     - Order is free: the old or the new row, never a mix within a row
+     - Either order. The operand or the merge sees the old or the new row,
+       never a mix within a row
    * - TSTORE reading a row that a later VST writes
-     - Order is free: the line carries the old or the new row
+     - Either order. The line carries the old or the new row
    * - Two outstanding TLOADs writing one row
-     - Order is free: the row ends with either line's data
+     - Either order. The row ends with either line's data
    * - VSYNC
      - Completes when every earlier TLOAD line of the thread is in the
        scratchpad and every earlier TSTORE line has been accepted on the
        store channel
-   * - Results on the result port
-     - In issue order across both threads
-   * - Compute read, fill write, store-engine read and VST on one bank in one
-       cycle
-     - A reserved VST access wins, then a compute read. A fill write or
-       store-engine read that has waited four cycles takes the next cycle that
-       no VST has reserved, and compute reads of that bank wait one cycle
+   * - Results of both threads
+     - On the result port in the order in which the sequencer issued their
+       micro-operations
+   * - Compute read or VST, fill write and store-engine read on one bank in
+       one cycle
+     - The VST's reserved cycles and the compute reads already issued come
+       first. The fill write and the store-engine read take the free cycles,
+       in turn when both wait for one bank, the fill first after a reset
+   * - Compute reads or VSTs that keep a bank busy while an engine waits
+     - From the fifth cycle in which a fill write or store-engine read has
+       waited, the sequencer issues no compute read or VST to that bank, up
+       to and including the cycle in which the engine is granted. The engine
+       takes the first cycle that no earlier compute read or VST holds
 
 Sustained rate
 --------------
@@ -540,25 +568,35 @@ Scalar results
 --------------
 
 VREDF, VREDI and MRD each deliver one word on ``res_data`` with
-``res_thread``. The result port holds up to four results. A thread's
-instruction that makes a result waits at issue while four results are
-waiting.
+``res_thread``. At most four results are outstanding, counted from the issue
+of the micro-operation to the transfer on the result port, and the two
+threads share these four. An instruction that makes a result waits at issue
+while four are outstanding, so a result port held off by ``res_ready`` stops
+the result instructions of both threads.
 
 Memory channels
 ---------------
 
 The load engine sends one fill request per line, with a tag that no request
-in flight uses, and keeps up to eight requests in flight. Lines may return in
-any order. A fill line is written to its two rows when both banks allow, one
-row per bank cycle. The store engine reads the two rows of a line in free bank
-cycles and presents the line on the store channel. TLOADs and TSTOREs of both
-threads are served in issue order, each by its own engine.
+in flight uses, and keeps up to eight requests in flight, stale ones
+included. Lines may return in any order. A fill line is written to its two
+rows when both banks allow, one row per bank cycle, the even row first. The
+store engine reads the two rows of a line in free bank cycles, the even row
+first, and presents the line on the store channel. TLOADs and TSTOREs of both
+threads are served in the order in which the sequencer issues them, each by
+its own engine.
 
-A fill line whose tag matches no request in flight is accepted and dropped.
-After a core reset alone, the tags of the requests in flight at the reset are
-stale: a line with a stale tag is dropped, and the tag becomes free again.
-Reset both ``rst_n`` and ``ring_rst_n`` together at power-up, together with the
-tile's memory channel, because only that clears the stale tags.
+``fill_req_valid`` is low for at least one cycle after each request taken,
+``fill_ready`` after each line taken and ``store_valid`` after each line
+taken, so each channel carries at most one transfer every two cycles.
+
+A fill line answers the request with its tag that was taken in the same
+cycle as the line or earlier. A line whose tag matches no such request is
+accepted and dropped. After a core reset alone, the tags of the requests in
+flight at the reset are stale. A line with a stale tag is dropped, and the
+tag becomes free again. Only a reset of both domains clears the stale tags
+(see Resets), so reset the tile's memory channel together with both resets at
+power-up.
 
 Register ring
 -------------
@@ -586,7 +624,7 @@ Frames move on ``ring_clk``. A frame has these fields:
      - Set in a response when the access failed
    * - 36
      - reserved
-     - 0
+     - 0 in a response of this node, passed unchanged in a forwarded frame
    * - 35:32
      - ``reg``
      - Register number
@@ -596,10 +634,11 @@ Frames move on ``ring_clk``. A frame has these fields:
 
 A request with ``hop`` = 0 is for this node. The node performs it once and
 sends a response with ``resp`` = 1, ``hop`` = 0 and the request's ``write``
-and ``reg``, carrying the read data (0 for a write). Any other frame is
-forwarded with ``hop`` reduced by one for a request and unchanged for a
-response. Frames leave in the order in which they arrived. The node works on
-one frame at a time and holds ``ring_in_ready`` low meanwhile.
+and ``reg``, carrying the read data (0 for a write and for a failed access).
+Any other frame is forwarded with ``hop`` reduced by one for a request and
+unchanged for a response. Frames leave in the order in which they arrived.
+The node works on one frame at a time. ``ring_in_ready`` falls when the node
+takes a frame and rises again in the cycle after that frame has left.
 
 .. list-table::
    :header-rows: 1
@@ -646,11 +685,36 @@ one frame at a time and holds ``ring_in_ready`` low meanwhile.
      - CYCLE_SNAP
      - R
      - 0
-     - ``clk`` cycles since the core reset ended, as of the last FMA_COUNT read
+     - ``clk`` cycles since the core reset ended, wrapping, as of the last
+       FMA_COUNT read
 
-A write to a read-only register or an access to registers 7 to 15 gives
-``err`` = 1 and changes nothing. A write to CONTROL takes effect for micro-
-operations not yet issued.
+Bits that the table does not name read as 0 and ignore writes. A write to a
+read-only register, or an access to registers 7 to 15, gives ``err`` = 1 and
+changes nothing. Every register is in the ``clk`` domain and is reset by the
+core reset alone.
+
+A thread disabled in CONTROL issues no micro-operation and hands no TLOAD or
+TSTORE to an engine. It still drops NOPs and illegal instructions that reach
+the head of its queue, and an illegal one sets its ERROR bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Accesses that meet
+     - Outcome
+   * - Write to CONTROL while micro-operations are ready to issue
+     - The new value holds from the ``clk`` cycle after the write reaches
+       the core. A micro-operation issued in the cycle of the write is issued
+       under the old value
+   * - Write to ERROR in the ``clk`` cycle in which a new illegal
+       instruction of a thread is flagged
+     - The bit of that thread is set after the write, whatever the write
+       data
+   * - Read of FMA_COUNT in a cycle in which an FMA micro-operation issues
+     - The value read leaves that micro-operation out. CYCLE_SNAP takes the
+       cycle counter of the same cycle, so the two values of one read belong
+       together
 
 Resets
 ------
@@ -659,6 +723,14 @@ Resets
 synchronized into both clock domains. The core leaves reset 64 to 68 ``clk``
 cycles after ``rst_n`` rises, because the core reset is stretched so that the
 ring side always sees it.
+
+A core reset lowers ``iss_ready``, ``res_valid``, ``fill_req_valid``,
+``fill_ready`` and ``store_valid`` at the fourth ``clk`` edge after ``rst_n``
+falls, because the reset passes a two-stage synchronizer, and they stay low
+until the core leaves reset. A request, line or result whose valid falls in
+this way was not taken. A ring reset likewise lowers ``ring_in_ready`` and
+``ring_out_valid`` at the fourth ``ring_clk`` edge after ``ring_rst_n``
+falls, and a frame withdrawn in this way was not taken.
 
 .. list-table::
    :header-rows: 1
@@ -669,22 +741,32 @@ ring side always sees it.
    * - Core reset (``rst_n`` low)
      - Queued and executing instructions are discarded, masks become 0xFF,
        CONTROL, SCRATCH, ERROR, FMA_COUNT and the cycle counter are reset,
-       and requests in flight become stale. ``iss_ready``, ``res_valid``,
-       ``fill_req_valid``, ``fill_ready`` and ``store_valid`` are low from the
-       fourth ``clk`` edge after ``rst_n`` falls until the core leaves reset,
-       because the reset passes a two-stage synchronizer.
-       Registers and scratchpad rows that an instruction in flight was writing
-       are unknown; all other rows keep their contents. The ring keeps
-       running: a request for this node is answered with ``err`` = 1 and
-       other frames are forwarded
+       and requests in flight become stale. Registers and scratchpad rows
+       that an instruction in flight was writing are unknown, and all other
+       rows keep their contents. The ring keeps running and forwards other
+       nodes' frames. A request for this node that the node takes from five
+       ``ring_clk`` cycles after ``rst_n`` falls until the core leaves reset
+       is answered with ``err`` = 1. Near either end of that window a
+       request may be refused or performed
+   * - Transfers at the first four ``clk`` edges after ``rst_n`` falls
+     - An instruction taken on the issue port is discarded without effect.
+       A fill request taken goes stale. A fill line taken frees its tag, and
+       its rows may or may not be written. A result or store line taken is
+       delivered
+   * - Register access in progress when ``rst_n`` falls
+     - Answered normally or with ``err`` = 1. It is never performed after
+       the reset, so a register that it wrote holds its reset value
+       afterwards
    * - Ring reset (``ring_rst_n`` low)
      - Frames held in the node are lost, and ``ring_in_ready`` and
-       ``ring_out_valid`` are low from the fourth ``ring_clk`` edge after
-       ``ring_rst_n`` falls until it has risen and passed the synchronizer.
-       A register access in progress is either done once or not at all. The
-       core keeps running
+       ``ring_out_valid`` stay low until ``ring_rst_n`` has risen and passed
+       the synchronizer. A register access in progress is either done once
+       or not at all. The core keeps running
    * - Both together
-     - Both of the above, and the stale tags are cleared
+     - Both of the above. The stale tags are cleared at every ``clk`` edge
+       at which both resets are in force inside the unit, so hold
+       ``ring_rst_n`` low for at least three ``clk`` edges while the core is
+       in reset
    * - First access after a reset
      - The first instruction taken after ``iss_ready`` rises, and the first
        frame taken after ``ring_in_ready`` rises, execute normally
