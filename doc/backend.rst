@@ -1,20 +1,43 @@
 Back end
 ========
 
-The back end takes each level from its placed database to a filled, routed
-layout, its GDS and the views that the next level and the sign-off runs read.
-The partition ``vpu_pair`` is finished first, because the top places it as a
-hard macro from the abstract and the timing views of its routed layout. Every
-stage reads the database of the stage before it and saves its own, so you can
-rerun any stage and look at any step.
+Conure-VPU is built in two levels. The lane-pair partition ``vpu_pair`` is
+hardened first, and the top ``conure_vpu`` places it four times as a hard
+macro, from the abstract and the timing views of the finished partition. Each
+level goes from its synthesized netlist through the stages below to a filled,
+routed layout, its GDS and the views that the next level, the sign-off runs
+and the integrator read. Every stage reads the database of the stage before
+it and saves its own, so you can rerun any stage and look at any step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 14 26 60
 
    * - Stage
      - Script
      - Result
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``, ``flow/LEVEL_floorplan.tcl``
+     - Outline, macros, rows, taps and ports (``floorplan.odb``)
+   * - ``power_grid``
+     - ``flow/power_grid.tcl``, ``flow/LEVEL_grid.tcl``,
+       ``flow/LEVEL_power_grid.tcl``
+     - Supply grid, and at the top the ports moved off the straps
+       (``power_grid.odb``)
+   * - ``scan_swap``
+     - ``flow/scan_swap.tcl``
+     - Every flop that has a scan twin swapped for it (``scan_swap.odb``)
+   * - ``global_place``
+     - ``flow/global_place.tcl``
+     - Placement driven by timing and routability (``global_place.odb``)
+   * - ``scan_stitch``
+     - ``flow/scan_stitch.tcl``
+     - Chains stitched by place, and the top's scan outputs gated by
+       ``test_mode`` (``scan_stitch.odb``)
+   * - ``place``
+     - ``flow/place.tcl``
+     - Port buffers, repair of slew, load and fan-out, legal placement
+       (``place.odb``)
    * - ``cts``
      - ``flow/cts.tcl``
      - Clock trees, port budgets on the built tree, setup and hold repair at
@@ -54,6 +77,10 @@ Settings of every stage are in ``flow/LEVEL.cfg.tcl``. A change there, in
 
    * - Target
      - Builds
+   * - ``make place``
+     - Both levels placed
+   * - ``make check-floorplan``
+     - The floorplan, grid and scan check of both placed levels
    * - ``make cts``
      - Clock trees of both levels
    * - ``make route``
@@ -70,11 +97,113 @@ Settings of every stage are in ``flow/LEVEL.cfg.tcl``. A change there, in
      - The placed and routed pictures in ``runs/``
    * - ``make``
      - All of the above
+   * - ``make ir-estimate``
+     - A drop estimate of one level's grid before sign-off (below)
 
 The top's synthesis reads the partition's views, so ``make cts`` or ``make
-route`` finishes the partition before it starts on the top. Every run uses
-eight threads. With ``make -j2`` the partition's GDS, reports and pictures
-run beside the top's stages.
+route`` finishes the partition before it starts on the top. The partition's
+views also depend on the top's settings, because the abstract draws the
+partition's supply pins after the top's M6 straps. Every run uses eight
+threads. With ``make -j2`` the partition's GDS, reports and pictures run
+beside the top's stages.
+
+Floorplan
+---------
+
+Both levels are 84 um tall, the tile pitch, and take the rows that fit in
+that height. The partition's outline is frozen at ``frozen_width`` (70.47
+um), which the top is built around. The floorplan still works out the width
+that ``core_utilization`` would give and prints it beside the frozen one, and
+the floorplan check fails when the cells and macros fill the core more than
+``utilization_tolerance`` (4 points) away from ``core_utilization``. Without
+``frozen_width`` the width follows the utilization.
+
+The top takes the partition's width from the abstract and stops if the
+partition is not as tall as the top's rows. The top's width is the west
+column, the four partitions, the two channels and a top region sized for the
+top's cells at ``top_region_utilization`` and both banks.
+
+Row pieces narrower than ``min_row_width`` (18 um) beside the macros are
+blocked and removed, because ASAP7 puts no taps in rows under 14 um. Taps
+stand every 25 um.
+
+Power grid
+----------
+
+The partition's grid (``flow/vpu_pair_grid.tcl``) has M1 and M2 rails and
+M3 and M5 straps every 2.7 um. The M5 straps run over the register files and
+pick up their M4 stripes. They are the partition's supply pins, each one
+whole from the south edge to the north edge. M3 lies between the M5 straps
+and not under them, because M3 and M5 stacked on each other leave long M4
+wires that break the M4 width rule. M3 stops at the macros.
+
+``flow/vpu_pair_power_grid.tcl`` then adds a second M5 strap
+(``lower_strap_width``, ``lower_strap_gap`` from the pin strap) beside each
+pin strap. It runs from the south edge to ``lower_strap_clearance`` below the
+macros, and over each register file whose M4 stripes both straps cross. Over
+a register file the second strap takes two copies of the pin strap's vias,
+one near each of its edges, so each macro's current enters the grid through
+twice the cuts of the pin straps alone. The second straps stay out of the pin
+channels between the macros, where M5 is the only vertical routing layer. No
+via is copied within a strap width of the die's edges, where its patches
+would reach outside the die.
+
+The top's grid (``flow/conure_vpu_grid.tcl``) has M1 and M2 rails, M5 straps
+in the top region and the west column, M6 straps of both nets alternating
+along the whole strip, M7 straps that tie M6 to M8, and M8 and M9 straps that
+carry power only. Its pins are the M9 straps, where the bumps land. Over the
+partitions named in ``m6_dense_instances`` (``u_pair3``) a second set of M6
+straps lies halfway between the first. ``flow/power_grid.tcl`` keeps the
+second set off the rest of the strip with M6 obstructions, which it removes
+once the grid is built. About 760 nets run from the west column along
+``u_pair0`` on M6, so the west end keeps the sparser pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setting
+     - Value
+     - Name in the settings
+   * - M6 strap width
+     - 0.288 um
+     - ``m6_strap_width``
+   * - Pitch of the M6 straps of one net
+     - 5.12 um
+     - ``m6_strap_pitch``
+   * - First VDD strap
+     - 1.0 um
+     - ``m6_strap_offset``
+   * - Largest M6 track share of the straps
+     - 30%
+     - ``m6_power_share_max``
+
+Every crossing of a top M6 strap with a partition's M5 pin strap of the same
+net gets a via, and that via lies inside the M6 strap, so it takes no signal
+track. The vias from M6 to M7 and from M8 to M9 use a cut pitch of 0.078 um
+and 0.114 um, because the default arrays break the cut spacing rules. The
+stage ends with a connection check of each net's grid.
+
+The floorplan places the ports before the grid exists, so the power-grid
+stage of the top (``flow/conure_vpu_power_grid.tcl``) moves every port that
+lies on or within two tracks of a strap, partition or bank of its own layer.
+The port slides along its edge to the nearest free track, or to the edge's
+other pin layer when its own is full, and the stage stops if two ports share
+a place or one is left on a strap.
+
+``make check-floorplan`` checks the grid of the placed top. It fails when a
+supply via at M6 or below over a partition lies outside an M6 strap of its
+net, or when the M6 straps take more than ``m6_power_share_max`` of the M6
+tracks anywhere between the outer edges of ``u_pair1`` and ``u_pair2``. A
+track counts as taken where a signal wire on it would come within the
+minimum spacing of a strap. The present grid takes 15.1%.
+
+``make ir-estimate`` solves the grid of a placed or finished level with the
+instance powers of an earlier sign-off power run and the feed points of a
+sign-off power include, which you choose with ``IR_LEVEL``, ``IR_STAGE``,
+``IR_POWER`` and ``IR_SOURCES``. It runs in OpenROAD and reads high (7.8 mV
+on the signed-off partition, where sign-off read 5.8 mV), so use it to rank
+grids before you route them and leave the figure to sign-off.
 
 Clock trees
 -----------
@@ -83,11 +212,20 @@ Both levels build the tree with a bounded skew and price clock wires on M5,
 whose resistance (19 ohm a micron) is far below the platform's clock
 estimate. The register files and the scratchpad banks are taken off the
 clock before the tree is built, because the tree builder would balance them
-on a tree of their own and clock them far from their registers. After the
-tree each macro gets a buffer of its own beside its clock pins. Its input is
-moved along the nets of the macro's clock root until the macro's pins reach
-the mean latency of the registers whose short paths end at its inputs, less
-the level's lead.
+on a tree of their own and clock them far from their registers.
+
+Each register-file port has a clock gate of its own, enabled by the port's
+enable, so a register file has two clock pins on two roots (``rclk`` behind
+the read gate and ``wclk`` behind the write gate). The stage groups the held
+pins by macro and root. After the tree each group gets a buffer of its own
+beside its pins, fed from the first tap of its root. Where the root is a
+clock gate, the gate's clock input then moves along the taps of the gate's
+own root, so that the gate's delay is taken from an earlier tap. Otherwise
+the buffer's input moves along the taps of the root. The target is the mean
+latency of the registers whose short paths end at the macro's inputs, less
+the level's lead, at the last repair corner (FF). The stage tries up to eight
+taps, stops when the pins come within 8 ps of the target, and keeps the
+nearest tap.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +262,9 @@ The partition's hold margin is 8 ps because hold inside a block reads 4 to 6
 ps worse in flat timing than in the block alone. The ECO repairs hold again
 when it falls under half the margin on the routed wires.
 
-In the partition the tree starts at the ``clk`` pin. The register files
-follow their drivers within 20 ps at SS and 8 ps at FF.
+In the partition the tree starts at the ``clk`` pin. The read and write
+clock pins of each register file reach the latency of their registers within
+16 ps at SS and 9 ps at FF.
 
 The builder takes a clock mux built from gates as a sink and builds nothing
 behind it. The stage therefore builds a second tree on every net that such a
@@ -138,11 +277,10 @@ that much earlier at FF.
 
 In the top the tree starts at ``clk`` and passes the five root gates at the
 centre. Each partition's ``clk`` pin is balanced against the insertion delay
-that its timing view states, and gate 4 clocks the top's own registers.
-The scratchpad banks are set to lead the registers that drive them by 60 ps
-at FF, where hold is closed, so that their 528 inputs need few hold buffers.
-The taps of the tree give 53 to 60 ps at FF, and about 100 ps at SS, which
-the setup slack of the bank inputs pays.
+that its timing view states, and gate 4 clocks the top's own registers. The
+scratchpad banks are set to lead the registers that drive them by 60 ps at
+FF, where hold is closed, so that their 528 inputs need few hold buffers. The
+setup slack of the bank inputs pays for the larger lead at SS.
 
 Once the tree is built the constraints are read again with
 ``::clock_tree_built`` set, so that the port budgets count from the mean
@@ -153,17 +291,8 @@ Routing
 -------
 
 The partition routes signals on M2 to M5, and the top on M2 to M7, with M6
-along the strip and M7 across it. M8 and M9 carry power only. The power grid
-of the top keeps its via stacks over ``u_pair1`` and ``u_pair2`` in a
-northern and a southern band, and the routing stages leave the grid as it
-is.
-
-The floorplan places the ports before the grid exists, so the power-grid
-stage of the top moves every port that lies on or within two tracks of a
-strap, partition or bank of its own layer. The port slides along its edge to
-the nearest free track, or to the edge's other pin layer when its own is
-full, and the stage stops if two ports share a place or one is left on a
-strap.
+along the strip and M7 across it. M8 and M9 carry power only. The routing
+stages leave the power grid as it is.
 
 Global routing keeps back part of each layer's capacity for the detailed
 router (``layer_adjustments``). The stage stops if any overflow is left, so
@@ -175,32 +304,37 @@ Detailed routing runs again from the wires left, up to twice, while
 markers remain and their count falls.
 
 The ECO stage repairs the routed layout in at most three rounds. Each round
-extracts the wires, puts a buffer at any port that has none of its own (port
-buffering skips ports under case analysis, such as ``scan_en``, clock inputs
-such as ``ring_clk``, and the ``scan_out`` gates added after it), repairs slew and load limits, setup and hold, legalizes the
-touched cells and routes them again incrementally. The router's timer reads
-the slew at the far end of a long wire lower than the sign-off timer, so the
-first round repairs slew under a margin (``slew_margin``): 40% in the
-partition, and 10% at the top, where 40% added more buffers than detailed
-routing could place. It runs first in
-``func`` at SS and FF, and then in ``capture`` at FF alone, because only the
-test modes time the scan inputs of the partitions against their own phases
-and the chains into the register ring. With both corners loaded, the phase
-clocks take latency from each, and hold repair padded those inputs with
-several times their miss. The test-mode repair cannot see the functional budgets of the same
-ports, so its results must be read in every mode afterwards
-(``make reports``). The RTL is never changed for timing.
+extracts the wires, puts a buffer at any port that has none of its own,
+repairs slew and load limits, setup and hold, legalizes the touched cells and
+routes them again incrementally. Port buffering skips ports under case
+analysis (such as ``scan_en``), clock inputs (such as ``ring_clk``) and the
+``scan_out`` gates added after it, which is why the ECO buffers them. The
+router's timer reads the slew at the far end of a long wire lower than the
+sign-off timer, so the first round repairs slew under a margin
+(``slew_margin``). The margin is 40% in the partition and 10% at the top,
+where 40% added more buffers than detailed routing could place.
+
+The repair runs first in ``func`` at SS and FF, and then in ``capture`` at FF
+alone, because only the test modes time the scan inputs of the partitions
+against their own phases and the chains into the register ring. With both
+corners loaded, the phase clocks take latency from each, and hold repair
+padded those inputs with several times their miss. The test-mode repair
+cannot see the functional budgets of the same ports, so read its results in
+every mode afterwards (``make reports``). The RTL is never changed for
+timing.
 
 Finishing and the GDS
 ---------------------
 
 Fillers of all three threshold flavours fill the rows, because each flavour
 has its own implant. The router's check then runs on the filled layout. The
-netlist is written without fillers. ASAP7 has one set of extraction rules, so
-a single SPEF serves SS, TT and FF. Where the check leaves markers, the
-extraction is made despite the shorts and opens among them, so that the
-views and reports still come out, and the markers are printed in the log.
-Such a layout is not clean and must not be signed off.
+netlist is written without fillers and without tap cells, which no Liberty
+describes, so that a timer reads the hand-off netlist without a black-box
+warning. ASAP7 has one set of extraction rules, so a single SPEF serves SS, TT
+and FF. Where the check leaves markers, the extraction is made despite the
+shorts and opens among them, so that the views and reports still come out,
+and the markers are printed in the log. Such a layout is not clean and must
+not be signed off.
 
 ``scripts/merge_gds.py`` reads the finished DEF with the platform's layer
 map, empties every cell that the DEF's LEF gave, and reads the kit's cell
@@ -215,13 +349,22 @@ Partition views
 ---------------
 
 The views are written from the finished partition with its extracted
-parasitics, one corner a session. With several corners loaded, every view
-would take the slow clock-to-output and hide hold misses at the top. They are
-timed in capture mode, in which every arc is open, without the
+parasitics, one corner in each run of the tool. With several corners loaded,
+every view would take the slow clock-to-output and hide hold misses at the
+top. They are timed in capture mode, in which every arc is open, without the
 ``set_driving_cell`` lines, whose delay would be counted into every arc, and
-without derates, which the top applies to the view. The abstract keeps the
-supply pin shapes only inside the two via bands, because the top lands its
-vias there and the partition's own drop is signed off from there.
+without derates, which the top applies to the view.
+
+The abstract draws each M5 supply pin strap as abutting pieces, one centred
+on each crossing with a top M6 strap of its net, with the boundaries halfway
+between two crossings. The crossings come from the M6 settings in
+``flow/conure_vpu.cfg.tcl``. The top's drop analysis joins a block's current
+to the centre of each of its pin shapes, so with one shape a strap the
+current would enter halfway up each strap and run along it to the top's vias,
+a drop that the partition's own run already counts. Note that the analysis
+also ties all pin shapes of a block together, so at the top each partition
+behaves as one node fed at all its crossings. The partition's own IR run is
+fed at the same crossings, at one voltage.
 
 Hand-off
 --------
@@ -239,7 +382,7 @@ chain and phase definitions of both levels in
    * - ``LEVEL.gds``
      - Merged layout
    * - ``LEVEL.v``
-     - Netlist with the scan chains, without fillers
+     - Netlist with the scan chains, without fillers and tap cells
    * - ``LEVEL.spef``
      - Extracted parasitics, for every corner
    * - ``LEVEL.lef``
@@ -253,7 +396,7 @@ chain and phase definitions of both levels in
        shift workloads, from ``make handoff-reports``
 
 The top's views are written by ``flow/views.tcl`` in the same way as the
-partition's, one corner a session, in capture mode and without port drivers
+partition's, one corner in each run, in capture mode and without port drivers
 or derates. Case analysis is left out as well, so that ``test_mode`` stays
 free and the view keeps the arcs of ``ring_clk`` beside those of the scan
 phases.
@@ -261,16 +404,17 @@ phases.
 ``scripts/standalone_sdc.tcl`` reads each mode's constraints once on the
 finished layout at SS, behind the clock tree, and writes them out as
 resolved. The written file sources nothing and needs neither the sign-off
-helper nor a path of this machine. Each port delay keeps the register that
-the helper chose as its ``-reference_pin``, so a port budget still counts
-from the mean clock arrival.
+command's constraint procedures nor a path of this machine. Each port delay
+keeps the register that those procedures chose as its ``-reference_pin``,
+so a port budget still counts from the mean clock arrival.
 
-Run ``make handoff-reports`` after ``make signoff`` and the shift power runs,
-which you start with ``-D power=shift`` and ``--out build/signoff/LEVEL_shift``.
-``scripts/collect_signoff.py`` stops without copying anything when a run or
-a report is missing. Each copy begins with the run's name, verdict and the
-time its ``report.json`` was written, and with the run's inputs that have
-changed since.
+``make signoff`` writes the sign-off power includes again from the finished
+layouts, runs each level in the func and the shift workload, the partition
+first, and ends with the project's netlist checks and ``make
+handoff-reports``. ``scripts/collect_signoff.py`` stops without copying
+anything when a run or a report is missing. Each copy begins with the run's
+name, verdict and the time its ``report.json`` was written, and with the
+run's inputs that have changed since.
 
 ``make handoff-check`` reads the hand-off folders as an integrator would and
 fails on any of these:
@@ -282,8 +426,8 @@ fails on any of these:
 * a Liberty pin or a LEF pin whose name, direction or bus width differs
   from the netlist's ports,
 * any warning or error when a mode's constraints are read into a fresh
-  OpenSTA session with the netlist, its SPEF and the SS Liberty (the kit's
-  own Liberty warnings aside),
+  OpenSTA run with the netlist, its SPEF and the SS Liberty (the kit's own
+  Liberty warnings aside),
 * a chain in ``scan_chains.json`` whose ports, phase, length, flops or
   inversion parity do not agree with the netlists.
 
@@ -295,6 +439,6 @@ largest latency) and the skew of each clock domain at SS and FF: ``clk`` in
 the partition, and ``clk_top``, ``u_pair0`` to ``u_pair3``, the phase
 generator and the ring domain at the top. At the top a partition's latency
 is its pin's latency plus its own tree, which is read from the partition's
-clock report. ``scripts/mode_timing.tcl`` times each mode at one corner per
-session, on the finished layout and its parasitics. The results of each run
+clock report. ``scripts/mode_timing.tcl`` times each mode at one corner in
+each run, on the finished layout and its parasitics. The results of each run
 are recorded in ``runs/``.
