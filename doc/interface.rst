@@ -211,8 +211,8 @@ Instruction word
      - Opcode
    * - 57:56
      - ``fmt``
-     - 0 FP32, 1 BF16 (two per element, bits 31:16 and 15:0); other values are
-       reserved for the FMA family and ignored elsewhere
+     - 0 FP32, 1 BF16 (two per element, bits 31:16 and 15:0). Other values
+       are reserved for the FMA family and ignored elsewhere
    * - 55:51
      - ``vd``
      - Destination register, or destination mask ``md`` = ``vd[2:0]``
@@ -329,8 +329,8 @@ Instructions
      - Mask ``md`` bit k = ``a == b``, ``a < b`` signed, ``a < b`` unsigned
    * - 23, 24, 25
      - VFCMPEQ, VFCMPLT, VFCMPLE
-     - FP32 compares into ``md``; subnormals equal zero, -0 equals +0, a NaN
-       operand gives 0
+     - FP32 compares into ``md``. Subnormals equal zero, -0 equals +0, and a
+       NaN operand gives 0
    * - 28, 29, 2A
      - MAND, MOR, MXOR
      - ``md = ma op mb`` (masks of the issuing thread)
@@ -354,22 +354,23 @@ Instructions
      - ``vd`` = base-2 logarithm seed of ``b``
    * - 33
      - VRCP
-     - Reciprocal to about 22 bits, executed as five micro-operations in
-       order: ``vd = rcps(b)``; ``vc = -(b*vd) + 1.0``; ``vd = vd*vc + vd``;
-       ``vc = -(b*vd) + 1.0``; ``vd = vd*vc + vd`` (FP32, ``vc`` is
-       overwritten)
+     - Reciprocal to about 22 bits in FP32, executed as the five
+       micro-operations ``vd = rcps(b)``, ``vc = -(b*vd) + 1.0``,
+       ``vd = vd*vc + vd``, ``vc = -(b*vd) + 1.0`` and ``vd = vd*vc + vd``
+       in this order. ``vc`` is overwritten
    * - 38
      - VREDF
      - Scalar result: FP32 sum of ``b`` over the eight lanes as
-       ``((l0+l1)+(l2+l3)) + ((l4+l5)+(l6+l7))``; an inactive lane
+       ``((l0+l1)+(l2+l3)) + ((l4+l5)+(l6+l7))``. An inactive lane
        contributes -0.0
    * - 39
      - VREDI
-     - Scalar result: 32-bit integer sum of ``b`` over the eight lanes; an
+     - Scalar result: 32-bit integer sum of ``b`` over the eight lanes. An
        inactive lane contributes 0
    * - 3B
      - VST
-     - Scratchpad row ``row`` = ``v[va]``; inactive lanes keep their old words
+     - Scratchpad row ``row`` = ``v[va]``. Inactive lanes keep their old
+       words
    * - 3C
      - TLOAD
      - For k = 0 .. ``count``-1: memory line ``iss_scalar[25:0] + k`` to rows
@@ -382,7 +383,7 @@ Instructions
      - VSYNC
      - Wait until every earlier TLOAD and TSTORE of the thread has completed
 
-All other opcodes are reserved. The FP operations use the format ``fmt``; the
+All other opcodes are reserved. The FP operations use the format ``fmt``. The
 integer, compare, seed, reduction and move operations ignore it and work on
 32-bit words.
 
@@ -442,7 +443,7 @@ a row, index 0 first.
 
 Reciprocal seed: NaN gives 0x7FC00000, a zero gives an infinity of sign s, an
 infinity a zero of sign s. Otherwise i = ``f[22:16]`` and the result has sign
-s, biased exponent 253 - e and fraction ``{RCP[i], 16'h0}``; when 253 - e is 0
+s, biased exponent 253 - e and fraction ``{RCP[i], 16'h0}``. When 253 - e is 0
 or less the result is a zero of sign s. RCP[i] = min(127, floor((256*(255-2i)
 + 257 + 2i) / (2*(257+2i)))):
 
