@@ -5,8 +5,8 @@ Sign-off inserts single-bit faults (mutants) into the RTL of each level and
 runs the top-level testbench against each of them. That testbench sees only
 the unit's ports, so a mutant survives it when all it changes is a clock, a
 register load whose value nothing uses, or a path that the sequencer never
-drives. Each survivor is answered here by a unit test that fails on it, or
-else by a proof of equivalence.
+drives. Every survivor has a unit test that fails on it, or else a proof of
+equivalence.
 
 The unit tests reach inside the design. The partition unit test
 (``tests/unit/run_pair.sh``) compares every clock of the partition's front
@@ -22,9 +22,10 @@ functional mode and the top's phase alone in test mode.
 Sign-off results
 ----------------
 
-Both levels were run with ``--only mutants,coverage`` on the RTL whose
-register-file port clocks are gated by the port enables. Both checks pass at
-both levels. No mutant was drawn in the register-file clock gates.
+The table gives sign-off's coverage and mutant checks (``--only
+mutants,coverage``) on the RTL with the register-file port clocks gated by
+the port enables. Both checks pass at both levels. No mutant falls in the
+register-file clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +53,9 @@ Survivors
 ---------
 
 A test kills a mutant when it fails with the mutant's change applied to a
-copy of the RTL and passes on the RTL itself. The copy is never committed.
-None of the survivors needed a proof of equivalence.
+copy of the RTL and passes on the RTL itself. Mutated copies of the RTL are
+not kept in the repository. None of the survivors needs a proof of
+equivalence.
 
 .. list-table::
    :header-rows: 1
