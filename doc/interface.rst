@@ -499,11 +499,11 @@ channels.
    * - Requests that meet
      - Outcome
    * - Micro-operations of both threads ready to issue in one cycle
-     - The threads take turns, and thread 1 goes first after a reset. When
-       one thread has been held back, by the other thread or by a bank or
-       write-cycle reservation, while the other issued three
-       micro-operations, the other thread waits until the held one has
-       issued or stops being ready
+     - The thread that did not issue the last micro-operation goes first,
+       and thread 1 after a reset. When one thread has been held back, by
+       the other thread or by a bank or write-cycle reservation, while the
+       other issued three micro-operations, the other thread waits until the
+       held one has issued or stops being ready
    * - Register read after a write of the same thread, at any distance
      - The new value. The sequencer stalls or bypasses
    * - Read and write of one register in one cycle
