@@ -695,8 +695,9 @@ changes nothing. Every register is in the ``clk`` domain and is reset by the
 core reset alone.
 
 A thread disabled in CONTROL issues no micro-operation and hands no TLOAD or
-TSTORE to an engine. It still drops NOPs and illegal instructions that reach
-the head of its queue, and an illegal one sets its ERROR bit.
+TSTORE to an engine. It still drops NOPs and illegal instructions from the
+head of its queue, unless a TFMA, TDOT8 or VRCP of the thread is part-way
+through its micro-operations, and an illegal one sets its ERROR bit.
 
 .. list-table::
    :header-rows: 1
