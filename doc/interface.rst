@@ -412,10 +412,10 @@ An instruction is illegal in any of these cases:
 - ``bsrc`` other than 1 on TFMA or TDOT8 (their B is always the row, and
   ``bsrc`` must say so).
 
-An illegal instruction is dropped when it reaches the head of its thread's
-queue, and it sets the thread's bit of the ERROR register. The bit can
-therefore be set before the instruction just ahead of it has issued its last
-micro-operation.
+An illegal instruction is dropped from the head of its thread's queue as soon
+as the instruction ahead of it has been expanded into micro-operations, and it
+sets the thread's bit of the ERROR register. The bit can therefore be set
+before the last micro-operation of the instruction ahead has issued.
 
 Numeric rules
 -------------
