@@ -107,12 +107,18 @@ if {[llength $gated]} {
 estimate_parasitics -placement
 
 # Collect the nets of true polarity under the held pins' roots, and under
-# the roots of the clock gates among them
+# the roots of the clock gates that clock nothing but held pins, such as a
+# register file's port gates. A gate that also clocks registers stays where
+# the tree put it.
 set roots [lsort -unique [dict values $held]]
 set gate_roots {}
 foreach root $roots {
     set gate [$block findInst $root]
-    if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1} {
         dict set gate_roots $root [lindex [clock_root [[$gate findITerm CLK] getNet]] 0]
     }
 }
