@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, by working
-concrete cases through it, and its power plan once more after the first full
-pass (R14 to R18). Each row gives the failing case, its severity, the
-change made, and the test or run that covers it. Runs named ``+test=...`` are
+Each row gives a case worked through the plan against the requirements, its
+severity, the change made, and the test or run that covers it. R14 to R18
+come from the power plan's second review. Runs named ``+test=...`` are
 runs of the top-level testbench.
 
 .. list-table::
@@ -46,7 +45,7 @@ runs of the top-level testbench.
      - ``scan_en`` registered at its pin on the top's phase and again at each
        partition pin; reset synchronizers are chain registers
      - Sign-off timing in ``shift`` and ``capture``; shift simulation on the
-       final netlist (first full pass)
+       final netlist
    * - R5
      - Root gate enables held constant in ``func`` left every register behind
        them untimed
@@ -69,15 +68,15 @@ runs of the top-level testbench.
        strip ends exceeded the top's share
      - high
      - Each rail at its own worst alignment; M6 power straps over the end
-       partitions
-     - Sign-off IR of both levels in both modes (first full pass)
+       partitions (withdrawn by R14 and R15)
+     - Sign-off IR of both levels in both modes
    * - R9
      - Hold buffers at the top's scratchpad inputs exceeded 10% of its cell
        area
      - high
      - Scratchpad banks clocked about 60 ps early from the tree; HB cells
        allowed
-     - Hold-buffer area script and sign-off hold at FF (first full pass)
+     - Hold-buffer area script and sign-off hold at FF
    * - R10
      - A predicated VST overwrote masked-off words, since the banks have no
        write mask
@@ -89,14 +88,14 @@ runs of the top-level testbench.
      - Cells planned in rows under 14 um beside macros, which get no taps
      - medium
      - Pin channels 18 um wide, channels blocked, 20 um west column
-     - Floorplan check in CI; sign-off placement (first full pass)
+     - Floorplan check in CI; sign-off placement
    * - R12
      - M7 is vertical, so M6 alone carries signals along the strip, and
        power stacks competed for it
      - medium
      - Via stacks over ``u_pair1`` and ``u_pair2`` confined to north and
        south bands (withdrawn by R15)
-     - Top global route without overflow; floorplan check (first full pass)
+     - Top global route without overflow; floorplan check
    * - R13
      - With a fifth FMA stage, five accumulators stall a single-thread stream
      - low
@@ -153,7 +152,7 @@ runs of the top-level testbench.
      - high
      - ``test_mode`` is synchronized before the phase generator, and
        ``scan_mark`` shows the top's phase at the west end
-     - ``+test=shift``; shift simulation (first full pass)
+     - ``+test=shift``; shift simulation
    * - S2
      - After a core reset, a tag reused for a new request matched an old
        line still on its way, which then landed in the new request's rows
@@ -167,8 +166,8 @@ runs of the top-level testbench.
        was counted at neither level
      - high
      - The partition's power pins and IR sources are where the top's bands
-       land
-     - Sign-off IR of the partition (first full pass)
+       land (withdrawn by R15)
+     - Sign-off IR of the partition
    * - S4
      - A fill of a row could land between a masked VST's read and its write
        and be overwritten with old data

@@ -2,8 +2,7 @@ Integration notes
 =================
 
 Conure-VPU is placed once per core, between the scalar core to the north and
-the tile's memory-channel logic to the south. This page tells you what the
-tile must provide and what it can rely on. The port behaviour is in the
+the tile's memory-channel logic to the south. The port behaviour is in the
 interface specification, and the chain and phase definitions are a separate
 hand-off file.
 
@@ -32,8 +31,8 @@ the first ``clk`` edges shift the chains instead of loading them. Hold
 edges. The first edge loads 0 into the top's scan-enable register, the
 partitions' registers follow on their own phase, and the reset synchronizers
 then need three more edges. With that sequence the unit behaves exactly as
-from a clean reset, whatever its power-up state (``tests/powerup``: 14 of 14
-starts, and 4 of the worst starts fail with 7 edges). The equivalence proofs
+from a clean reset, whatever its power-up state (``tests/powerup`` checks
+this). The equivalence proofs
 of the netlists hold the scan enables at 0, so they do not cover these first
 edges.
 

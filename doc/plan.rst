@@ -7,8 +7,7 @@ port. The sequencer in the top level expands each instruction into
 micro-operations for eight lanes that run in lockstep. The unit is built in
 ASAP7 for 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, as a strip about six times
 as long as it is tall. The behaviour at the ports is given in the interface
-specification. This page gives the structure, pipeline, clocking, floorplan
-and budgets.
+specification.
 
 Levels
 ------
@@ -34,8 +33,8 @@ Levels
 
 The partition is hardened once and placed four times. Lane pair p holds lanes
 2p and 2p+1. The sizing parameter ``INT8_MACS`` of ``vpu_pair`` (INT8
-multiply-accumulators per lane, 1 or 2) is set after the first synthesis; the
-top does not override it.
+multiply-accumulators per lane, 1 or 2) is 2, and the top does not override
+it.
 
 Pipeline
 --------
@@ -409,7 +408,8 @@ At an assumed 0.12 um2 per placed cell, a partition holds 28,000 x 0.12 =
 7,520 um2, or 90 um by 84 um. The top holds 2,040 um2 of cells and 3,113
 um2 of SRAM and needs about 10,300 um2 at 50%, or 123 um by 84 um. With the
 two channels and the west column the strip is about 523 um by 84 um, a ratio
-of 6.2. The first synthesis replaces these estimates with measured areas.
+of 6.2. As built, the partition's outline is frozen at 70.47 um by 83.97 um
+and the strip at 467.64 um by 83.97 um.
 
 ASAP7 rows under 14 um beside a macro get no taps, so no cell may stand in
 such a row, and every row that holds cells is at least 18 um wide.
@@ -495,10 +495,8 @@ Over ``u_pair1``, ``u_pair2`` and the top region the M6 straps take 15.1% of
 the M6 tracks (a track counts as taken where a signal wire on it would come
 within the minimum spacing of a strap). The floorplan check holds this share
 to at most 30%. The west end keeps the same pattern, because about 760 nets
-run from the west column along ``u_pair0`` on M6. With the second set over
-``u_pair0`` and the west column as well (and 0.544 um straps), the global
-router counted 486 tracks across the west column's edge for those nets and
-stopped with congestion. Every crossing of an M6 strap with a partition's M5 pin strap of the
+run from the west column along ``u_pair0`` on M6, and with a second set there
+they would not fit across the west column's edge. Every crossing of an M6 strap with a partition's M5 pin strap of the
 same net has a via, and that via lies inside the M6 strap, so it takes no
 signal track. The M6-to-M7 and M8-to-M9 vias use a cut pitch of 0.078 um and
 0.114 um, since the default arrays break the cut spacing rules.
