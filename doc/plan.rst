@@ -488,7 +488,7 @@ M8     2 um of each net every 6 um, power only, along the whole strip
 M7     0.544 um of each net every 10.8 um, ties M8 to M6
 M6     0.288 um of each net every 5.12 um along the whole strip, alternating;
        a second set between them over ``u_pair3``
-M5     0.12 um of each net every 2.7 um in the top region and the west column
+M5     0.12 um of each net every 5.4 um in the top region and the west column
 =====  ==========================================================================
 
 Over ``u_pair1``, ``u_pair2`` and the top region the M6 straps take 15.1% of
@@ -496,8 +496,12 @@ the M6 tracks (a track counts as taken where a signal wire on it would come
 within the minimum spacing of a strap). The floorplan check holds this share
 to at most 30%. The west end keeps the same pattern, because about 760 nets
 run from the west column along ``u_pair0`` on M6, and with a second set there
-they would not fit across the west column's edge. Every crossing of an M6 strap with a partition's M5 pin strap of the
-same net has a via, and that via lies inside the M6 strap, so it takes no
+they would not fit across the west column's edge. In the top region every cell and bank pin lies within 2.7 um of an M5 strap
+and 1.3 um of an M6 strap of each net, and the M5 straps pick up the banks'
+M4 stripes. Twice as many M5 straps there (every 2.7 um) crowded the routes
+over the banks, and the bank write paths then missed setup at SS by up to
+151 ps in sign-off, so the top region keeps the 5.4 um pitch. Every crossing
+of an M6 strap with a partition's M5 pin strap of the same net has a via, and that via lies inside the M6 strap, so it takes no
 signal track. The M6-to-M7 and M8-to-M9 vias use a cut pitch of 0.078 um and
 0.114 um, since the default arrays break the cut spacing rules.
 

@@ -25,6 +25,7 @@ set west_column 20.0
 set partition_channel 10.0
 set partition_orientations {R0 R0 MY MY}
 set top_region_utilization 0.40
+set frozen_top_region 145.638
 set bank_orientations {MY R0}
 set bank_pin_channel 18.0
 set centre_cells {u_root_gate* u_phase_gen.*}
@@ -81,6 +82,9 @@ set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Routing
 set eco_rounds 3
+# The test-mode repair that follows pads hold paths at FF, which cost the
+# functional paths up to about 55 ps at SS, so setup is repaired to a margin
+set eco_setup_margin 60
 # The router's timer reads the slew at the far end of a long wire lower than
 # the sign-off timer does (213 ps against 327 ps on one scan-enable net of
 # the partition, with the same parasitics). At the top a 40% margin added so

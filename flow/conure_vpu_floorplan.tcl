@@ -51,6 +51,12 @@ set bank_area [expr {[llength $banks] * $bank_width * $bank_height}]
 set needed [expr {($cell_area / $top_region_utilization + $bank_area) / $height - $west_column}]
 set least [expr {2 * $bank_width + 3 * ($min_row_width + 2 * $macro_halo + 2 * $site_width)}]
 set top_region [expr {ceil(max($needed, $least) / $site_width) * $site_width}]
+
+# Keep the outline of the RTL freeze
+if {[info exists frozen_top_region]} {
+    puts [format "floorplan: top region %.3f um at the set utilization, %.3f um as frozen" $top_region $frozen_top_region]
+    set top_region $frozen_top_region
+}
 set snap {apply {{value step} {expr {ceil($value / $step) * $step}}}}
 set column [{*}$snap $west_column $site_width]
 set channel [{*}$snap $partition_channel $site_width]

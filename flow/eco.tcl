@@ -45,12 +45,15 @@ proc unbuffered_ports {} {
     return $ports
 }
 
-# Repair in rounds until no corner misses setup or falls under half the
+# Repair in rounds until no corner misses setup by the set margin or falls under half the
 # hold margin, no slew limit is broken and every input port has a buffer.
 # Hold is kept at a margin, because the routed wires eat into it and the
 # partition's hold reads a few ps worse in flat timing.
 if {![info exists slew_margin]} {
     set slew_margin 0
+}
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 0
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup_missed 0
@@ -65,7 +68,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     set ports [unbuffered_ports]
     foreach corner $eco_corners {
-        if {[sta::worst_slack -max -scene $corner] < 0} {
+        if {[sta::worst_slack -max -scene $corner] < $eco_setup_margin} {
             set setup_missed 1
         }
         if {[sta::worst_slack -min -scene $corner] < $hold_margin / 2.0} {
@@ -91,7 +94,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_design -slew_margin $slew_margin
     }
     if {$setup_missed} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin [expr {max($setup_margin, $eco_setup_margin)}]
     }
     if {$hold_missed} {
         unset_dont_use $hold_cells
