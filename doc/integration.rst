@@ -36,6 +36,39 @@ this). The equivalence proofs
 of the netlists hold the scan enables at 0, so they do not cover these first
 edges.
 
+Port timing
+-----------
+
+Every port is registered inside the unit, next to its pin. The tile may use
+the part of the ``clk`` period below outside the unit, on either side, at SS
+with the 35 ps setup uncertainty of the specification. Inputs may change as
+early as the clock edge. Outputs are only guaranteed to hold until the clock
+edge, so the tile's capturing registers must meet hold on their own side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside the unit, each way
+   * - Issue, scalar operand and result (north)
+     - ``iss_*``, ``res_*``
+     - ``clk``
+     - 530 ps
+   * - Fill and store channels (south)
+     - ``fill_*``, ``store_*``
+     - ``clk``
+     - 650 ps
+   * - Register ring (west end)
+     - ``ring_*``
+     - ``ring_clk``
+     - 10 ns
+   * - Every port in shift and capture
+     - all
+     - ``clk`` (the tester's strobe)
+     - 2.6 ns
+
 Memory channels
 ---------------
 
