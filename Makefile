@@ -337,8 +337,10 @@ targets: verify-stages
 	done; exit $$status
 
 # Feed points and workloads of the IR runs, written again from the finished
-# layouts by the commands on the second line of each include. The top's shift
-# include takes the partition's power from the partition's shift run.
+# layouts by the commands on the second line of each include. Each of the
+# top's includes takes the partition's power from the partition's run in the
+# same workload. Left to itself, sign-off counts a partition at the power of
+# its latest run, whichever workload that was.
 POWER_INCLUDES := $(foreach level,$(LEVELS),$(foreach power,func shift,signoff/$(level)_$(power)_power.toml))
 power-includes-%:
 	@sed -n 2p $(filter %$*_power.toml,$(POWER_INCLUDES)) | sed 's/^# //' | sh -e
@@ -349,10 +351,10 @@ power-includes-%:
 # writes to its own folder under build/signoff.
 signoff: handoff
 	@status=0; \
-	$(MAKE) power-includes-vpu_pair_func power-includes-vpu_pair_shift power-includes-conure_vpu_func || status=1; \
+	$(MAKE) power-includes-vpu_pair_func power-includes-vpu_pair_shift || status=1; \
 	signoff run signoff/vpu_pair.toml --out build/signoff/vpu_pair -j 8 || status=1; \
 	signoff run signoff/vpu_pair.toml -D power=shift --out build/signoff/vpu_pair_shift -j 8 || status=1; \
-	$(MAKE) power-includes-conure_vpu_shift || status=1; \
+	$(MAKE) power-includes-conure_vpu_func power-includes-conure_vpu_shift || status=1; \
 	signoff run signoff/conure_vpu.toml --out build/signoff/conure_vpu -j 8 || status=1; \
 	signoff run signoff/conure_vpu.toml -D power=shift --out build/signoff/conure_vpu_shift -j 8 || status=1; \
 	$(MAKE) -k scan-sim xsim flat-timing targets handoff-reports || status=1; \
