@@ -347,16 +347,21 @@ power-includes-%:
 
 # Sign-off of every level in each power workload from this checkout, the
 # partition first because the top reads its views and its runs' power, then
-# the project's own netlist checks and the hand-off reports. Each whole run
-# writes to its own folder under build/signoff.
+# the project's own netlist checks and the hand-off reports. The two
+# workloads of a level run side by side, each whole run in its own folder
+# under build/signoff with its log beside it.
 signoff: handoff
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
 	$(MAKE) power-includes-vpu_pair_func power-includes-vpu_pair_shift || status=1; \
-	signoff run signoff/vpu_pair.toml --out build/signoff/vpu_pair -j 8 || status=1; \
-	signoff run signoff/vpu_pair.toml -D power=shift --out build/signoff/vpu_pair_shift -j 8 || status=1; \
+	signoff run signoff/vpu_pair.toml --out build/signoff/vpu_pair -j 4 > build/signoff/vpu_pair.log 2>&1 & func=$$!; \
+	signoff run signoff/vpu_pair.toml -D power=shift --out build/signoff/vpu_pair_shift -j 4 > build/signoff/vpu_pair_shift.log 2>&1 & shift=$$!; \
+	wait $$func || status=1; wait $$shift || status=1; \
+	tail -1 build/signoff/vpu_pair.log build/signoff/vpu_pair_shift.log; \
 	$(MAKE) power-includes-conure_vpu_func power-includes-conure_vpu_shift || status=1; \
-	signoff run signoff/conure_vpu.toml --out build/signoff/conure_vpu -j 8 || status=1; \
-	signoff run signoff/conure_vpu.toml -D power=shift --out build/signoff/conure_vpu_shift -j 8 || status=1; \
+	signoff run signoff/conure_vpu.toml --out build/signoff/conure_vpu -j 4 > build/signoff/conure_vpu.log 2>&1 & func=$$!; \
+	signoff run signoff/conure_vpu.toml -D power=shift --out build/signoff/conure_vpu_shift -j 4 > build/signoff/conure_vpu_shift.log 2>&1 & shift=$$!; \
+	wait $$func || status=1; wait $$shift || status=1; \
+	tail -1 build/signoff/conure_vpu.log build/signoff/conure_vpu_shift.log; \
 	$(MAKE) -k scan-sim xsim flat-timing targets handoff-reports || status=1; \
 	exit $$status
 .PHONY: signoff
