@@ -97,10 +97,50 @@ disabled while the scan-enable register of their domain is set.
 Power
 -----
 
-Feed VDD and VSS only from the bumps over the outline, on M9. The unit is
-signed off for IR drop with a single bump row 8 um north of the strip's centre
-line (50 um from the south edge), 16 um landing pads and a 50 um pitch with
-VDD and VSS alternating, and with each rail at its own worst offset along the
-strip, the one that puts a strip end about 99 um from that rail's nearest
-bump: VDD with the west end farthest, VSS with the east end farthest. A tile
-with a second bump row only lowers the drop.
+Feed VDD and VSS only from bumps over the outline, on M9, under 16 um
+landing pads. The tile must provide two bump rows over the unit:
+
+- a tile pitch that is a multiple of 50 um in both directions, so that every
+  instance sees the same alignment up to which rail lands where;
+- both rows' pads wholly over the outline, so the southern row's centre lies
+  8 to 25.97 um from the unit's south edge and the northern row's 50 um
+  above it;
+- VDD and VSS alternating along each row and between the rows, a
+  checkerboard, so each rail has a bump in every 50 um column.
+
+The unit is signed off with each rail at its own worst alignment inside that
+window, which is rows at 25.97 and 75.97 um, the west end 58 um from the
+nearest column, and the rail's bump of that column in the north row. The
+drop limit is 3% per rail at 1.25 times each mode's peak, shared as 1.9% for
+the top and 0.5% inside a partition at the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power, whole unit
+     - Power, one partition
+     - Drop at the top, VDD / VSS
+     - Drop in a partition, VDD / VSS
+   * - Functional peak
+     - 91.8 mW
+     - 18.70 mW
+     - 1.01% / 1.05%
+     - 0.39% / 0.38%
+   * - Shift, every clock gate open
+     - 22.8 mW
+     - 2.95 mW
+     - 0.44% / 0.42%
+     - 0.03% / 0.03%
+
+Power is taken at SS, 0.63 V and 100 C. A single bump row does not meet the
+limit. At its worst alignment (the row 50 um from the south edge, and a strip
+end 99 um from its rail's nearest bump) the top drops 1.95% (VDD) and 2.49%
+(VSS) at the functional peak.
+
+The SRAMs have a typical view only, so their timing carries a 10% derate at
+every corner, and their power is an estimate. Each register file counts the
+power that its view states (about 4.7 mW with both ports clocked every
+cycle, less with its gated port clocks), and each scratchpad bank its view's
+2.55 mW plus 1.5 mW. The power and drop figures above rest on these
+estimates.
