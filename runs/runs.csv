@@ -41,3 +41,15 @@ conure_vpu_s03_shift,conure_vpu,signoff,,,,,,,power and ir with -D power=shift: 
 conure_vpu_e1,conure_vpu,signoff,,,,,,,what-if: shift with each partition at its own shift power (10.81 mW) in a private configuration; 59.3 mW; ir 2.56% and 3.08%
 vpu_pair_s05_shift,vpu_pair,signoff,,,,,,,power and ir with -D power=shift: 10.8 mW; ir 0.41% and 0.37% within the 0.6% share
 conure_vpu_s04,conure_vpu,signoff,50.6,0,6.7,0,0,5827,final on the same layout with the cleaned pending list: SIGNOFF OPEN; 28 passed; open: ir and levels
+vpu_pair_w01,vpu_pair,ir_estimate,,,,,,,estimate on the s05 layout: fed at the top's M6 crossings and nothing added to the register files; 3.28 and 3.14 mV at u_rf_b (runs/power_grid_revision.rst)
+conure_vpu_w01,conure_vpu,ir_estimate,,,,,,,placed top with one pin shape a partition strap: 22.30 and 12.35 mV at u_pair3; with pieces at the top's crossings: 6.04 and 5.42 mV
+conure_vpu_r05,conure_vpu,global_route,,,,yes,,,0.544 um M6 straps and the second set over u_pair0 and the west column: 759 nets across the west column's edge for 486 tracks (GRT-1285); global route stopped
+vpu_pair_s06x,vpu_pair,signoff,,,,,,,workload failed on the final netlist: the tree step hung both clock pins of each register file on its write gate (runs/power_grid_revision.rst)
+vpu_pair_s06,vpu_pair,signoff,31.7,0,7.6,0,0,5917,SIGNOFF PASS; 28 passed; func 18.70 mW; ir 0.39% and 0.38% (share 0.5%); layout of dcef67c
+vpu_pair_s06_shift,vpu_pair,signoff,31.7,0,7.6,0,0,5917,SIGNOFF PASS; 28 passed; shift 2.95 mW; ir 0.03% and 0.03%
+conure_vpu_w02,conure_vpu,ir_estimate,,,,,,,eight two-row alignments per rail on the placed 0.288 um grid: worst 5.19 mV (VDD) and 5.97 mV (VSS), rows at 25.97 and 75.97 um, west end; one row 11.08 and 15.82 mV
+conure_vpu_s05a,conure_vpu,signoff,-150.9,,5.0,0,0,5857,slack and electrical only; top M5 every 2.7 um: bank write data -150.9 ps at SS behind thirteen slew buffers; 11 pins over their slew limit
+conure_vpu_s05b,conure_vpu,signoff,41.3,0,6.2,0,0,5857,slack and electrical only; top M5 every 5.4 um and a 60 ps ECO setup margin: both pass
+conure_vpu_s05,conure_vpu,signoff,41.3,0,6.2,0,0,5857,SIGNOFF FAIL; 28 passed; func 91.8 mW; ir 1.01% and 1.05% (share 1.9%); levels failed while a second partition run rewrote the partition's reports; layout of c57705b
+conure_vpu_s05_shift,conure_vpu,signoff,41.3,0,6.2,0,0,5857,SIGNOFF PASS; 29 passed; shift 22.8 mW with each partition at 2.95 mW; ir 0.44% and 0.42%
+conure_vpu_s05_single,conure_vpu,signoff,,,,,,,power and ir only with one bump row at its worst alignment: 91.8 mW; ir 1.95% and 2.49% against 1.9% (listed miss)
