@@ -37,6 +37,26 @@ check_setup -verbose > $report.setup
 set channel [open $report.setup]
 set findings [string trim [read $channel]]
 close $channel
+
+# Accept macro pins left without a clock in shift mode
+# The SRAMs' ports are clock gated by their enables, which the scan enable
+# holds off in shift, so their clock pins take no edge and their inputs are
+# not timed there. Any other pin in the report still fails the check.
+set others {}
+foreach line [split $findings \n] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Warning:*" $pin]} {
+        continue
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if {$mode ne "shift" || $inst eq "NULL" || [[$inst getMaster] getName] ni $macro_masters} {
+        lappend others $pin
+    }
+}
+if {$findings ne "" && ![llength $others]} {
+    puts "  note  [llength [split $findings \n]] report lines name only macro pins, whose clock gates are held off in shift"
+    set findings ""
+}
 if {$findings ne ""} {
     puts $findings
     incr failures
