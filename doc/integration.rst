@@ -94,6 +94,15 @@ and then ``u_pair0`` to ``u_pair3``, because each partition registers
 ``scan_en`` again on its own phase. The SRAMs are not scanned and are
 disabled while the scan-enable register of their domain is set.
 
+Outline
+-------
+
+The LEF abstracts are 70.47 um by 83.97 um (``vpu_pair``) and 467.64 um by
+83.97 um (``conure_vpu``). The GDS reaches up to 23 nm past the south and north
+edges: the M5 supply straps end 9 nm outside, their vias' enclosures 23 nm,
+and the kit cells' wells at the row ends about 6 nm. Keep at least that
+clearance between the unit and its neighbours in the tile.
+
 Power
 -----
 
