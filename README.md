@@ -14,67 +14,68 @@ in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/conure_vpu_route.png)
 
-**Status: not signed off.** Both levels are routed clean, streamed to GDS
-and have had whole sign-off runs in all three modes. The only sign-off item
-that fails is static IR drop, at both levels, and the top's `levels` check
-waits for the partition: the last runs end `SIGNOFF OPEN` at both levels (`vpu_pair_s05`,
-26 checks passed; `conure_vpu_s04`, 28 passed). Layout and sign-off figures
-come from the flow and RTL of commit `9887345`; the RTL has not changed since
-commit `93c4168`.
+**Status: both levels pass sign-off in both power workloads.** In the
+release run of `make signoff` from a fresh clone
+([runs/release_1.0.rst](runs/release_1.0.rst)), `vpu_pair`,
+`vpu_pair_shift`, `conure_vpu` and `conure_vpu_shift` each end
+`SIGNOFF PASS`. `make signoff` itself ends with status 2, because the
+project's own target for the partition's clock-tree skew is missed (below).
+The figures come from that run, on the flow and RTL of commit `511e8cd`;
+the commits after it change only records, documents, the flow check's
+handling of shift mode and the single-row configuration.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.176 ns at SS, 35 ps setup uncertainty | setup +21.8 ps, hold +10.2 ps (all modes, SS/TT/FF) | sign-off `vpu_pair_s05` |
-| Clock, top | 1.176 ns at SS | setup +50.6 ps, hold +6.7 ps (all modes, SS/TT/FF) | sign-off `conure_vpu_s03` |
-| Flat timing across the hierarchy | met | setup +9.8 ps at SS, hold +3.1 ps at FF in func; shift and capture met | `make flat-timing` |
+| Clock, partition | 1.176 ns at SS, 35 ps setup uncertainty | setup +31.7 ps, hold +7.6 ps (all modes, SS/TT/FF) | release `vpu_pair` |
+| Clock, top | 1.176 ns at SS | setup +41.3 ps, hold +6.2 ps (all modes, SS/TT/FF) | release `conure_vpu` |
+| Flat timing across the hierarchy | met | func setup +23.1 ps at SS, hold +3.6 ps at FF; shift and capture met | release `make flat-timing` |
+| Static IR, partition, func | 0.5% per rail | 0.39% VDD, 0.38% VSS (18.70 mW) | release `vpu_pair` |
+| Static IR, partition, shift | 0.5% per rail | 0.03%, 0.03% (2.95 mW) | release `vpu_pair_shift` |
+| Static IR, top, func, two bump rows | 1.9% per rail | 1.01% VDD, 1.05% VSS (91.8 mW) | release `conure_vpu` |
+| Static IR, top, shift, two bump rows | 1.9% per rail | 0.44%, 0.42% (22.8 mW) | release `conure_vpu_shift` |
+| Static IR, top, func, one bump row | (two rows required) | 1.95% VDD, 2.49% VSS (**missed**) | `conure_vpu_s05_single` |
+| Outline, partition / top | at most 5,918 / 39,270 um2, 84 um tall | 5,917.4 / 39,267.7 um2, 83.97 um | release sign-off goals |
 | Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` |
-| Placed cells | about 129,000 (28,000 per partition, 17,000 top) | 4 x 20,177 + 41,157 = 121,865 | sign-off placement |
-| Synthesized cells, partition / top | 28,000 / 17,000 (bounds 56,000 / 34,000) | 18,039 / 24,915 | synthesis |
+| Placed cells | about 129,000 | 4 x 19,614 + 41,136 = 119,592 | release sign-off placement |
 | SRAMs | 14 | 14 (3 per partition, 2 in the top) | layout |
-| Partition utilization | 54% | 56.9% | `make targets` |
-| Channels between partitions | at most 12 um | 10.0 um | `make targets` |
-| SLVT share | at most 35% of cells | 9.7% partition, 3.2% top | `make targets` |
-| Hold-buffer area | under 10% of cell area | 1.4% partition, 7.8% top | `make targets` |
-| Clock skew, top tree | 40 ps | 49.8 ps at SS, 39.6 ps at FF (**missed**) | `make targets` |
-| Static IR, partition (its share) | 0.6% | 0.93% VDD, 0.85% VSS in func (**missed**); 0.41%, 0.37% in shift | sign-off ir |
-| Static IR, top (its share) | 1.8% | 5.86% VDD, 7.30% VSS in func (**missed**); in shift 5.80%, 7.27% with each partition counted at its func power, and 2.56%, 3.08% at its own shift power | sign-off ir; shift runs in `runs/conure_vpu_signoff.rst` |
-| Scan chains | 40, within 2% per phase | 40, 0.4% | `make chain-defs`, `make scan-sim` |
-| Shift simulation through every chain | passes | 64 passed, 0 failed | `make scan-sim` |
-| Four-state reset check | no unknown control output | 20 passed, 0 failed | `make xsim` |
-| Testbench, coverage, mutants | pass | pass at both levels | sign-off function |
+| Partition utilization | 54% within 4 points | 56.3% | release `make targets` |
+| Channels between partitions | at most 12 um | 10.04 um | release `make targets` |
+| SLVT share | at most 35% of cells | 10.6% partition, 1.1% top | release `make targets` |
+| Hold-buffer area | under 10% of cell area | 0.48% partition, 7.31% top | release `make targets` |
+| Clock skew, top tree | 40 ps | 39.7 ps at SS, 30.4 ps at FF | release `make targets` |
+| Clock skew, partition tree | 30 ps | 56.9 ps at SS (**missed**), 25.1 ps at FF | release `make targets` |
+| M6 power share over the middle of the strip | at most 30% | 15.1% | floorplan check |
+| Scan chains | 40, within 2% per phase | 40 | `make chain-defs` |
+| Shift simulation through every chain | passes | 64 passed, 0 failed | release `make scan-sim` |
+| Four-state reset check | no unknown control output | 20 passed, 0 failed | release `make xsim` |
+| Power-up reset sequence | every start state cleared | 14 of 14 starts | `tests/powerup` |
+| Testbench, coverage, mutants | pass | pass at both levels | release sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification, reference model and testbench (ten runs, coverage
-and mutants pass at both levels); RTL of both levels at full size; the flow
-from synthesis to GDS and the hand-off views for both levels; at both levels,
-every sign-off check other than IR drop, including timing in all three modes
-at SS, TT and FF, crossings, slew, routing, DRC and LVS; flat timing; the
-chain and phase definitions and the shift and capture simulation through all
-40 chains on the finished netlists; CI (12 steps, 11 minutes on a fresh
-clone of commit `7fafe24`).
+Closed: the revised power grid at both levels (M6 straps along the whole
+strip with a via at every crossing with a partition pin strap, M8 and M9 at
+the kit's widest straps, whole-strap partition pins, register-file clock
+gates), IR drop at both levels in both workloads at each rail's worst
+two-row alignment, every sign-off check at both levels, flat timing, the
+chain definitions and shift simulation, and the hand-off views with every
+integrator check but the outline. The grid's development runs are in
+[runs/power_grid_revision.rst](runs/power_grid_revision.rst).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Partition IR drop: 0.93% and 0.85% at the functional peak against its
-  0.6% share. The worst point is the middle register file, which gets one
-  VDD strap fewer over its M4 stripes than the other two
-  (`runs/vpu_pair_signoff.rst`).
-- Top IR drop: 5.86% and 7.30% against its 1.8% share, worst in the
-  partitions at the strip ends, 99 um from their rail's nearest bump. A
-  bump of each rail every 50 um gave 3.5% in a trial, so the share is out of
-  reach for the single bump row that the integration notes sign off, and the
-  bump plan or the split of the 3% between the levels needs a decision
-  (`runs/conure_vpu_signoff.rst`).
-- The macro power that sign-off counts is each macro's Liberty power plus
-  the specification's 1.5 mW or 4 mW, which the specification takes as the
-  whole macro power; each register file therefore counts 6.2 mW.
-- The top's clock tree exceeds its own 40 ps skew setting at SS (49.8 ps);
-  sign-off's clock checks pass.
-- The INT8 multiply-accumulators stay at two per lane, the plan's value: the
-  partition is 18,039 cells against its 28,000 estimate, and one per lane,
-  as built, is larger (20,363), not smaller, because a DOT8 every cycle
-  needs a multiplier per stage.
+- A single bump row misses the top's IR share (1.95% and 2.49% against
+  1.9%). The integration notes require two rows.
+- The partition's clock tree spreads 56.9 ps at SS against the 30 ps set for
+  it. Its latest registers hang on trees behind clock gates that the tree
+  builder balances apart from the main tree. Sign-off's clock and slack
+  checks pass.
+- The hand-off check fails the outline of both levels: the GDS reaches 23 nm
+  past the abstract's south and north edges.
+- Both levels' IR figures rest on the drop analysis's model of a hardened
+  block, which joins the block's current to the centre of each pin shape and
+  ties the shapes together, and on estimated SRAM power from typical-only
+  views ([doc/plan.rst](doc/plan.rst), [doc/integration.rst](doc/integration.rst)).
 
 ## Documents
 
@@ -107,9 +108,10 @@ The test command, which CI runs, is:
 
 `make` builds both levels to GDS and the hand-off views (`make handoff`
 collects GDS, LEF, Liberty, netlists, SPEF and SDC per level under
-`build/handoff/`). `make signoff` runs the whole sign-off of both levels and
-the project's own netlist checks (`make scan-sim xsim flat-timing targets`).
-After it, `make handoff-reports` adds the sign-off's hold and IR reports to
-the hand-off, and `make handoff-check` checks the hand-off as an integrator
-would ([doc/backend.rst](doc/backend.rst)).
+`build/handoff/`). `make signoff` runs the whole sign-off of both levels in
+both power workloads (func and shift, `-D power=shift`), the project's own
+netlist checks (`make scan-sim xsim flat-timing targets`) and
+`make handoff-reports`, which adds the sign-off's hold and IR reports to the
+hand-off. `make handoff-check` checks the hand-off as an integrator would
+([doc/backend.rst](doc/backend.rst)).
 `bash tests/run_bench.sh` runs the testbench alone.
