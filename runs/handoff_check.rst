@@ -1,29 +1,30 @@
-Hand-off check of the snapshot
-==============================
+Hand-off check
+==============
 
-``scripts/check_handoff.py`` ran on a hand-off folder built from the snapshot
-of both finished levels (``finish.def`` sha256 ``5d47a7cb`` and ``854fcc74``),
-with the top views and constraints of this change. It took 108 s, with the
-three timing sessions of a level side by side.
+``make handoff-check`` ran on the release's hand-off (the layouts of the
+release run in ``release_1.0.rst``). Every check but the outline passes at
+both levels, including each SDC read in a fresh timing session on the
+hand-off netlist and SPEF with no warning, now that the finished netlists
+leave out the tap cells.
 
 .. code-block:: text
 
    check_handoff: FAIL vpu_pair outline: 17 problems
-       LEF outline (0,0;70.578,83.97) against the GDS bounding box (0,-0.023;70.578,83.993)
-   check_handoff: pass vpu_pair pins: 1143 shapes of 277 LEF pins on GDS metal of their own nets, 277 GDS labels
-   check_handoff: FAIL vpu_pair sdc func: 1 problems
-       Warning 198: build/handoff/vpu_pair/vpu_pair.v line 21255, module TAPCELL_ASAP7_75t_R not found. Creating black box for PHY_EDGE_ROW_0_Left_216.
-   check_handoff: pass conure_vpu pins: 2262 shapes of 1413 LEF pins on GDS metal of their own nets, 1413 GDS labels
-   check_handoff: 8 checks failed: vpu_pair outline, vpu_pair sdc func, vpu_pair sdc shift, vpu_pair sdc capture, conure_vpu outline, ...
+       LEF outline (0,0;70.47,83.97) against the GDS bounding box (0,-0.023;70.47,83.993)
+   check_handoff: pass vpu_pair pins: 1953 shapes of 277 LEF pins on GDS metal of their own nets, 277 GDS labels
+   check_handoff: pass vpu_pair sdc func: no warning or error in a fresh session (worst slack max 23.1, worst slack min 10.1 ps)
+   check_handoff: FAIL conure_vpu outline: 19 problems
+       LEF outline (0,0;467.64,83.97) against the GDS bounding box (0,-0.023;467.64,83.993)
+   check_handoff: pass conure_vpu sdc func: no warning or error in a fresh session (worst slack max 38.3, worst slack min 29.1 ps)
+   check_handoff: pass chains: 40 chains with ports, phase, length, order and inversion parity, capture order and scan_mark offsets
+   check_handoff: 2 checks failed: vpu_pair outline, conure_vpu outline
 
-Both GDS files reach 23 nm past the south and north edges of the outline,
-with the M5 straps, and the kit cells' M1 rails reach 9 nm past them. Both netlists hold tap cells
-(1,043 and 2,471), which no Liberty describes. The constraints themselves
-read without a warning: with the tap cells taken out of a copy of each
-netlist, all six sessions passed. Obstructions, the Liberty views at every
-corner, the LEF pins and the chain definitions passed.
+Both GDS files reach 23 nm past the south and north edges of the outline:
+the M5 supply straps end 9 nm outside, their via enclosures 23 nm, and the
+kit cells' wells about 6 nm. The integration notes state the clearance.
 
-Each part failed once on a copy with one thing changed:
+On an earlier snapshot of both levels, each part failed once on a copy with
+one thing changed:
 
 .. list-table::
    :header-rows: 1
@@ -51,5 +52,5 @@ Each part failed once on a copy with one thing changed:
    * - Chain with its parity flipped, and a flop dropped
      - chains
 
-With the LEF outline set to the GDS bounding box (origin 0 0.023, 70.578 by
-84.016 um) the outline check passed.
+With the LEF outline set to the GDS bounding box the outline check passed
+on that snapshot.

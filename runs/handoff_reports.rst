@@ -1,24 +1,37 @@
-Sign-off reports from the snapshot runs
-=======================================
+Sign-off reports in the release hand-off
+========================================
 
-``scripts/collect_signoff.py`` copied 14 reports from the snapshot's sign-off
-runs ``vpu_pair`` (OPEN), ``vpu_pair_shift`` (FAIL, a stale pending row),
-``conure_vpu`` (OPEN) and ``conure_vpu_shift`` (PARTIAL). Their
-``report.json`` files carry no date, and the time stamped is that of the
-snapshot's copies.
+``make handoff-reports`` (run by ``make signoff``) copied 14 reports from the
+release runs ``vpu_pair``, ``vpu_pair_shift``, ``conure_vpu`` and
+``conure_vpu_shift``, all ``SIGNOFF PASS``, into ``build/handoff/LEVEL/signoff``.
+Each copy is stamped with its run, and every input of each run was unchanged
+when it was copied.
 
 .. code-block:: text
 
-   # Copied from build/signoff/vpu_pair_shift/ir/VDD.log
-   # Sign-off run vpu_pair_shift of vpu_pair: verdict FAIL, report.json written 2026-12-20 19:06 UTC
-   # Power: 10.81 mW on the run test=shift, mode func, corner SS
-   # Changed since the run: build/flow/vpu_pair/finish.def, rtl/vpu_rf_ram.sv
-   # Not in this checkout: build/flow/vpu_pair/synth.v
-   collect_signoff: note: 6 inputs of run conure_vpu have changed since: build/flow/vpu_pair/views/vpu_pair.lef, ...
+   # Copied from build/signoff/conure_vpu/ir/VDD.log
+   # Sign-off run conure_vpu of conure_vpu: verdict PASS, report.json written 2026-12-20 23:13 UTC
+   # Power: 91.82 mW on the run test=workload, mode func, corner SS
+   # All 48 inputs of the run are unchanged
 
-The snapshot's partition layout is newer than both partition runs, and its
-views are newer than those that the top's runs read. With a run or a report
-taken away the script stopped before writing anything:
+.. list-table:: Worst hold slack at FF and static drop in the copied reports
+   :header-rows: 1
+
+   * - Level
+     - Hold, func / shift / capture
+     - Drop, func VDD / VSS
+     - Drop, shift VDD / VSS
+   * - ``vpu_pair``
+     - +7.6 / +7.6 / +7.6 ps
+     - 0.39% / 0.38% (18.70 mW)
+     - 0.03% / 0.03% (2.95 mW)
+   * - ``conure_vpu``
+     - +6.2 / +17.3 / +17.3 ps
+     - 1.01% / 1.05% (91.82 mW)
+     - 0.44% / 0.42% (22.79 mW)
+
+With a run or a report taken away the collector stops before writing
+anything (checked on an earlier snapshot of the runs):
 
 .. code-block:: text
 
