@@ -106,6 +106,14 @@ The test command, which CI runs, is:
 
     make ci
 
+It runs 14 steps: the reference model and cases, the power-up reset test,
+sign-off's design, bench, coverage and mutant checks of both levels, the
+partition's flow with its checks in every mode, the partition to its views
+and the top through placement with the floorplan and grid check, the
+equivalence proof of the placed partition, and the early sign-off of both
+levels. On a fresh clone of commit `0302ed1`, with an empty home, all 14
+passed in 879 s.
+
 `make` builds both levels to GDS and the hand-off views (`make handoff`
 collects GDS, LEF, Liberty, netlists, SPEF and SDC per level under
 `build/handoff/`). `make signoff` runs the whole sign-off of both levels in
