@@ -78,3 +78,17 @@ clearance.
    check_handoff: FAIL conure_vpu outline: 19 problems
        LEF outline (0,0;467.64,83.97) against the GDS bounding box (0,-0.023;467.64,83.993)
    check_handoff: 2 checks failed: vpu_pair outline, conure_vpu outline
+
+Release bars
+------------
+
+``signoff run --release`` then ran on each level from the same clone, at
+commit ``d6aab91`` (records and the flow check's shift-mode note added; no
+sign-off input changed), each in its own folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS vpu_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS conure_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The shift workload's runs were not repeated under the release bars.
