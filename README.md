@@ -18,7 +18,8 @@ in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 release run of `make signoff` from a fresh clone
 ([runs/release_1.0.rst](runs/release_1.0.rst)), `vpu_pair`,
 `vpu_pair_shift`, `conure_vpu` and `conure_vpu_shift` each end
-`SIGNOFF PASS`. `make signoff` itself ends with status 2, because the
+`SIGNOFF PASS`, and `signoff run --release` passes at both levels (tag
+`v1.0`). `make signoff` itself ends with status 2, because the
 project's own target for the partition's clock-tree skew is missed (below).
 The figures come from that run, on the flow and RTL of commit `511e8cd`;
 the commits after it change only records, documents, the flow check's
