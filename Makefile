@@ -350,18 +350,21 @@ power-includes-%:
 # the project's own netlist checks and the hand-off reports. The two
 # workloads of a level run side by side, each whole run in its own folder
 # under build/signoff with its log beside it.
+# The recipe names make through SUBMAKE, not MAKE, because make runs any
+# line that names MAKE even under -n, and this line starts sign-off runs.
+SUBMAKE = $(MAKE)
 signoff: handoff
 	@mkdir -p build/signoff; status=0; \
-	$(MAKE) power-includes-vpu_pair_func power-includes-vpu_pair_shift || status=1; \
+	$(SUBMAKE) power-includes-vpu_pair_func power-includes-vpu_pair_shift || status=1; \
 	signoff run signoff/vpu_pair.toml --out build/signoff/vpu_pair -j 4 > build/signoff/vpu_pair.log 2>&1 & func=$$!; \
 	signoff run signoff/vpu_pair.toml -D power=shift --out build/signoff/vpu_pair_shift -j 4 > build/signoff/vpu_pair_shift.log 2>&1 & shift=$$!; \
 	wait $$func || status=1; wait $$shift || status=1; \
 	tail -1 build/signoff/vpu_pair.log build/signoff/vpu_pair_shift.log; \
-	$(MAKE) power-includes-conure_vpu_func power-includes-conure_vpu_shift || status=1; \
+	$(SUBMAKE) power-includes-conure_vpu_func power-includes-conure_vpu_shift || status=1; \
 	signoff run signoff/conure_vpu.toml --out build/signoff/conure_vpu -j 4 > build/signoff/conure_vpu.log 2>&1 & func=$$!; \
 	signoff run signoff/conure_vpu.toml -D power=shift --out build/signoff/conure_vpu_shift -j 4 > build/signoff/conure_vpu_shift.log 2>&1 & shift=$$!; \
 	wait $$func || status=1; wait $$shift || status=1; \
 	tail -1 build/signoff/conure_vpu.log build/signoff/conure_vpu_shift.log; \
-	$(MAKE) -k scan-sim xsim flat-timing targets handoff-reports || status=1; \
+	$(SUBMAKE) -k scan-sim xsim flat-timing targets handoff-reports || status=1; \
 	exit $$status
 .PHONY: signoff
