@@ -200,6 +200,19 @@ dict for {group iterms} $groups {
         set excluded [list $own_net]
     }
 
+    # Feed the moving pin from a buffer of its own beside the tap's driver.
+    # Hung straight on a trunk, the wire to the macro delays every register
+    # below that trunk, by up to 50 ps at the slow corner.
+    unset -nocomplain feed
+    if {[info exists macro_clock_feed]} {
+        set load [get_pins "[[$moving getInst] getName]/[[$moving getMTerm] getName]"]
+        set feed [insert_buffer -buffer_cell $macro_clock_feed -load_pins $load \
+            -buffer_name ${name}_feed$index -net_name ${name}_feed$index]
+        set feed [$block findInst [get_full_name $feed]]
+        lappend excluded [[$feed findITerm Y] getNet]
+        set moving [$feed findITerm A]
+    }
+
     # Move the input along the taps until the pins reach the target. The
     # first guess takes 25 ps for the buffer, any gate and their wires, and
     # each try corrects that.
@@ -226,6 +239,9 @@ dict for {group iterms} $groups {
         lappend tried [$net getName]
         $moving disconnect
         $moving connect $net
+        if {[info exists feed]} {
+            $feed setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+        }
         estimate_parasitics -placement
         set reached [mean_latency $pins $corner]
         set extra [expr {$reached - $arrival}]
@@ -241,6 +257,9 @@ dict for {group iterms} $groups {
     }
     $moving disconnect
     $moving connect $best
+    if {[info exists feed]} {
+        $feed setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
+    }
     estimate_parasitics -placement
     foreach each $repair_corners {
         puts [format "cts: %s on tap %s leads its registers by %.1f ps at %s" [join $pins] [$best getName] \

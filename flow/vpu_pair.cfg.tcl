@@ -69,6 +69,7 @@ set clock_max_skew 30
 set macro_clock_pins {rclk wclk}
 set macro_clock_lead 0
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
+set macro_clock_feed BUFx6f_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 8
 set hold_cells {HB*xp67_ASAP7_75t_*}
