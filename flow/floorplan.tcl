@@ -22,10 +22,15 @@ source $platform/openRoad/make_tracks.tcl
 # Cut the rows around macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Block every row piece that is too narrow for taps and remove its row
+# Block every row piece that is too narrow for taps and remove its row.
+# Remove the rows along the south and north edges too: the rails, their via
+# stacks and the cells' wells of an edge row reach up to 23 nm past the
+# outline, where an abutting block would meet them. The next row keeps the
+# M2 tracks, which repeat every row.
+set die [$block getDieArea]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box getDX] < $min_row_width * $dbu} {
+    if {[$box getDX] < $min_row_width * $dbu || [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
         create_blockage -region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
             [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
         odb::dbRow_destroy $row

@@ -22,9 +22,16 @@ set width [expr {round($lower_strap_width * $dbu)}]
 set gap [expr {round($lower_strap_gap * $dbu)}]
 set inset [expr {round($macro_strap_inset * $dbu)}]
 set m5 [[ord::get_db_tech] findLayer M5]
-# Copy no via within a strap width of the die's edges, whose patches reach past them
-set stack_low [expr {[[$block getDieArea] yMin] + $width}]
-set stack_high [expr {[[$block getDieArea] yMax] - $width}]
+# Copy no via within a strap width of the outermost rows' rails, whose
+# patches would reach past the die's edges
+set row_low [[$block getDieArea] yMax]
+set row_high [[$block getDieArea] yMin]
+foreach row [$block getRows] {
+    set row_low [expr {min($row_low, [[$row getBBox] yMin])}]
+    set row_high [expr {max($row_high, [[$row getBBox] yMax])}]
+}
+set stack_low [expr {$row_low - $width}]
+set stack_high [expr {$row_high + $width}]
 
 # Find the pin straps
 set straps {}
