@@ -368,3 +368,24 @@ signoff: handoff
 	$(SUBMAKE) -k scan-sim xsim flat-timing targets handoff-reports || status=1; \
 	exit $$status
 .PHONY: signoff
+
+# Layout pictures of each finished level: placement by unit, signal routing
+# and supply grid. The top draws its partitions from the partition's DEF.
+PICTURE_KINDS := placement routing grid
+level_pictures = $(foreach kind,$(PICTURE_KINDS),runs/$(1)_$(kind).png)
+
+# Pictures of one level: level, DEF of its partition
+define picture_rules
+$(call level_pictures,$(1)): runs/$(1)_%.png: $(FLOW)/$(1)/finish.def scripts/layout_pictures.py $(2)
+	@echo "$$* picture: $(1)"
+	@mkdir -p runs
+	@$$(PYTHON_EXE) scripts/layout_pictures.py --def $$< --picture $$* --out $$@ \
+		$$(foreach file,$$(call level_list,$(1),lef_files) $(if $(2),$$(call level_list,vpu_pair,lef_files)),--lef $$(file)) \
+		$(if $(2),--block vpu_pair=$(2)) > $(FLOW)/$(1)/picture_$$*.log 2>&1 || (tail -20 $(FLOW)/$(1)/picture_$$*.log; exit 1)
+	@grep "^layout_pictures: wrote" $(FLOW)/$(1)/picture_$$*.log
+endef
+$(eval $(call picture_rules,vpu_pair,))
+$(eval $(call picture_rules,conure_vpu,$(FLOW)/vpu_pair/finish.def))
+
+pictures: $(foreach level,$(LEVELS),$(call level_pictures,$(level)))
+.PHONY: pictures
