@@ -54,6 +54,60 @@ foreach keepout $keepouts {
 if {[file exists flow/${design}_power_grid.tcl]} {
     source flow/${design}_power_grid.tcl
 }
+
+# Clip the supply shapes to the die
+# The grid generator runs straps half a rail width past the core, which
+# lies on the die's edges, so they would stand outside the outline.
+set die [$block getDieArea]
+set clipped 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            set outside [expr {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] \
+                || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]}]
+            if {!$outside} {
+                continue
+            }
+            if {[$box isVia]} {
+                error "power_grid: a $net via at [$box getViaXY] reaches past the die"
+            }
+            odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+                [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+                [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            incr clipped
+        }
+    }
+}
+foreach net {VDD VSS} {
+    foreach bterm [[$block findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set boxes {}
+            set outside 0
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+                    [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+                    [expr {min([$box yMax], [$die yMax])}]]
+                if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] \
+                        || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+                    set outside 1
+                }
+            }
+            if {!$outside} {
+                continue
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach box $boxes {
+                odb::dbBox_create $bpin {*}$box
+            }
+            $bpin setPlacementStatus $status
+            incr clipped
+        }
+    }
+}
+puts "power_grid: $clipped supply shapes and pins clipped to the die"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
