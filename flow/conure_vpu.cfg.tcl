@@ -73,9 +73,11 @@ set max_displacement 40
 set repair_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 40
+set skew_tuning_rounds 24
 set macro_clock_pins {clk}
 set macro_clock_lead 60
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
+set macro_clock_feed BUFx6f_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_*}

@@ -361,6 +361,157 @@ foreach name $gated {
     }
 }
 
+# Tune the skew of the largest clock domain by the sizes of its leaf
+# buffers and their drivers. The builder's own delay model puts far
+# clusters, such as the top's west column, up to 20 ps later than it
+# reckons. Each round takes the group of registers furthest from the
+# middle of the domain's spread and keeps the one size change, if any, that
+# narrows the worst spread over the repair corners. Three registers of each
+# leaf stand for it.
+proc clock_domain {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set inst [$driver getInst]
+        if {[regexp {^u_root_gate[0-9]+\.} [$inst getName]]} {
+            return [$inst getName]
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return none
+        }
+    }
+    return none
+}
+
+proc skew_spread {samples} {
+    set worst 0.0
+    set means {}
+    foreach corner $::repair_corners {
+        set low 1e9
+        set high -1e9
+        dict for {leaf pins} $samples {
+            set sum 0.0
+            foreach pin $pins {
+                set latency [clock_arrival [get_pins $pin] $corner]
+                set low [expr {min($low, $latency)}]
+                set high [expr {max($high, $latency)}]
+                set sum [expr {$sum + $latency}]
+            }
+            if {$corner eq [lindex $::repair_corners 0]} {
+                dict set means $leaf [expr {$sum / [llength $pins]}]
+            }
+        }
+        set worst [expr {max($worst, $high - $low)}]
+        if {$corner eq [lindex $::repair_corners 0]} {
+            set middle [expr {($low + $high) / 2}]
+        }
+    }
+    return [list $worst $middle $means]
+}
+
+if {[info exists skew_tuning_rounds]} {
+    estimate_parasitics -placement
+    set leaves {}
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        set domain [clock_domain $iterm]
+        set leaf [[[$iterm getNet] getFirstOutput] getInst]
+        dict lappend leaves [list $domain [$leaf getName]] "[$inst getName]/CLK"
+        dict incr domains $domain
+    }
+    set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $domains] 0]
+    set samples {}
+    dict for {key pins} $leaves {
+        lassign $key domain leaf
+        if {$domain eq $largest} {
+            set count [llength $pins]
+            dict set samples $leaf [lsort -unique [list [lindex $pins 0] [lindex $pins [expr {$count / 2}]] [lindex $pins end]]]
+        }
+    }
+
+    # Collect the buffer sizes of each threshold voltage
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+                dict lappend sizes $vt $master
+            }
+        }
+    }
+
+    lassign [skew_spread $samples] spread middle means
+    puts [format "cts: domain %s, %d leaves, skew %.1f ps over the repair corners before tuning" \
+        $largest [dict size $samples] $spread]
+    set settled {}
+    for {set round 0} {$round < $skew_tuning_rounds} {incr round} {
+        set worst ""
+        set distance 0.0
+        dict for {leaf mean} $means {
+            if {$leaf ni $settled && abs($mean - $middle) > $distance} {
+                set worst $leaf
+                set distance [expr {abs($mean - $middle)}]
+            }
+        }
+        if {$worst eq ""} {
+            break
+        }
+
+        # Try every size of the leaf buffer and of the buffer that drives it
+        set leaf [$block findInst $worst]
+        set parent [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+        set best ""
+        set best_result [list $spread $middle $means]
+        foreach inst [list $leaf $parent] {
+            if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+                continue
+            }
+            set original [$inst getMaster]
+            foreach master [dict get $sizes $vt] {
+                if {$master eq $original} {
+                    continue
+                }
+                $inst swapMaster $master
+                estimate_parasitics -placement
+                set result [skew_spread $samples]
+                if {[lindex $result 0] < [lindex $best_result 0] - 0.2} {
+                    set best [list $inst $master]
+                    set best_result $result
+                }
+            }
+            $inst swapMaster $original
+        }
+        if {$best eq ""} {
+            lappend settled $worst
+            continue
+        }
+        lassign $best inst master
+        set from [[$inst getMaster] getName]
+        $inst swapMaster $master
+        estimate_parasitics -placement
+        lassign $best_result spread middle means
+        puts [format "cts: %s from %s to %s, skew %.1f ps" [$inst getName] $from [$master getName] $spread]
+    }
+    estimate_parasitics -placement
+    puts [format "cts: skew %.1f ps over the repair corners after tuning" $spread]
+}
+
 # Count port budgets from the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
