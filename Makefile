@@ -389,3 +389,34 @@ $(eval $(call picture_rules,conure_vpu,$(FLOW)/vpu_pair/finish.def))
 
 pictures: $(foreach level,$(LEVELS),$(call level_pictures,$(level)))
 .PHONY: pictures
+
+# Flat IR drop of the strip: the top's grid and the grids of its four
+# partitions solved as one network per rail, each level's cells at the power
+# of its own sign-off run, in the func, shift and single-row cases. The dumps
+# come from the finished databases, or with FLAT_IR_INPUT=signoff from the
+# DEF that the sign-off runs read. flat-ir-bad removes the M5-M6 vias over
+# u_pair0 and must fail.
+FLAT_IR := $(VERIFY)/flat_ir
+FLAT_IR_INPUT ?= finish
+FLAT_IR_OPTIONS ?=
+flat_ir_layout = $(if $(filter signoff,$(FLAT_IR_INPUT)),build/signoff/$(1)/layout/final.def,$(FLOW)/$(1)/finish.odb)
+FLAT_IR_SOLVE = OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 scripts/flat_ir.py
+.PHONY: flat-ir flat-ir-bad flat-ir-dumps
+flat-ir-dumps: THREADS := 4
+flat-ir-dumps:
+	@mkdir -p $(FLAT_IR)
+	@for level in $(LEVELS); do \
+		layout=$$([ $$level = vpu_pair ] && echo $(call flat_ir_layout,vpu_pair) || echo $(call flat_ir_layout,conure_vpu)); \
+		LEVEL=$$level STAGE_IN=$$layout STAGE_OUT=$(FLAT_IR)/$$level.dump \
+		$(PNR) scripts/flat_ir_dump.tcl > $(FLAT_IR)/$$level.dump.log 2>&1 || \
+		{ tail -20 $(FLAT_IR)/$$level.dump.log; exit 1; }; \
+		grep "^flat_ir_dump:" $(FLAT_IR)/$$level.dump.log; \
+	done
+flat-ir: flat-ir-dumps
+	@$(FLAT_IR_SOLVE) --out $(FLAT_IR) $(FLAT_IR_OPTIONS)
+flat-ir-bad: flat-ir-dumps
+	@$(FLAT_IR_SOLVE) --case func --no-calibration --cut V5:20.034,0,90.504,83.97 --out $(FLAT_IR)/bad; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "flat_ir: the bad-input run failed as expected"; \
+	elif [ $$status -eq 0 ]; then echo "flat_ir: the bad-input run passed, so the check cannot fail"; exit 1; \
+	else echo "flat_ir: the bad-input run did not finish"; exit 1; fi

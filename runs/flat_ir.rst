@@ -1,0 +1,291 @@
+Flat IR drop of the strip
+=========================
+
+Sign-off judges the top against 1.9% of the 0.63 V supply and the partition
+against 0.5%, and the project adds the two against 2.4% at the peak. Neither
+run bounds its own part of the drop. The top's run ties all the pin pieces of
+each partition into one node, and the partition's run is fed at one voltage
+at every crossing with the top's M6 straps. Joining nodes of a resistive grid
+can only lower its drop. The flat analysis solves the top's grid and the grids
+of the four partitions as one network per rail, so that the sum can be
+checked. The figures below are from the development build of 20 December
+2026: the layouts that the sign-off runs ``conure_vpu``, ``conure_vpu_shift``,
+``conure_vpu_single``, ``vpu_pair`` and ``vpu_pair_shift`` of that day read.
+
+Running it
+----------
+
+``make flat-ir`` dumps the supply grid of each level with
+``scripts/flat_ir_dump.tcl`` and then runs ``scripts/flat_ir.py`` for the
+func, shift and single-row cases. Everything goes to ``build/verify/flat_ir``,
+with one ``flat_ir:`` line for each case and rail and ``summary.log`` and
+``results.json`` beside the dumps. By default the dumps come from
+``build/flow/LEVEL/finish.odb``. While the flow is being run again, those
+databases no longer match the sign-off runs, and the script stops with an
+error that names the first instance of the run that is missing from the
+layout. With ``FLAT_IR_INPUT=signoff`` you get the dumps from the DEF that
+the sign-off runs read (``build/signoff/LEVEL/layout/final.def``), and that
+is how the figures here were made::
+
+   make flat-ir FLAT_IR_INPUT=signoff
+   make flat-ir-bad FLAT_IR_INPUT=signoff
+
+The script needs numpy and scipy. It exits with 1 when the func or the shift
+case misses 2.4%, and with 2 when an input is missing or unparsed or a solve
+fails. The single-row case is reported with its verdict, but it is known to
+miss the top's share and does not change the exit status.
+
+The model
+---------
+
+Every supply wire and pin shape of a level becomes a chain of nodes along its
+long axis. The nodes lie at via centres, current taps, source boxes and the
+points where shapes of one layer overlap. Nodes closer than ten routing
+pitches of their layer (0.36 um on M1 to M3, 0.8 um on M8 and M9) are merged,
+as the sign-off solver merges them. A shape that another of the same layer
+covers is dropped, and shapes that only overlap are joined at the middle of
+the overlap. A via joins the shape under it to the shape over it with the cut
+resistance divided by its cuts. Via arrays longer than the node pitch, such as
+the M1-M2 arrays of the rails, are split into pieces along their length, each
+with its share of the cuts. The sheet and cut resistances, the supply, the
+instance powers and the source boxes are read from the ``::so::`` lines of
+``build/signoff/RUN/ir/VDD.tcl`` and ``VSS.tcl``.
+
+Each partition's grid is placed by the location and orientation of
+``u_pair0`` to ``u_pair3`` (R0, R0, MY, MY). The partition's M5 straps reach
+the top only through the top's own M5-M6 vias that land on them. A standard
+cell draws watts / 0.63 V from the M1 rail of the net at its lower or upper
+edge, under its centre. A macro's current is spread evenly over the vias that
+land on its M4 pins. The macro pins are part of the network, because the M5
+straps of the grid over a register file reach the rest of the net only
+through them. The top's cells take the power of the top's run. The four
+partitions are not loaded as lumps: each carries the partition's cells at the
+power of the partition's run of the same workload. The top's M9 nodes inside
+the source boxes of the top's run are held at 0.63 V (VDD) or 0 V (VSS).
+
+The single-row sources come from the points of
+``signoff/conure_vpu_single_power.toml``. Each point becomes a square as wide
+as the M9 strap under it. The script checks that this rule turns the points
+of ``signoff/conure_vpu_func_power.toml`` into exactly the boxes of the top's
+func run, and it found the single-row boxes equal to those of the sign-off
+run ``conure_vpu_single``.
+
+The network is solved by conjugate gradients with an incomplete-LU
+preconditioner, or with the diagonal where that stalls. A solve counts only
+when the relative residual is below 1e-6 and the feeds deliver the load
+current within 0.1%. Shapes with no path to a feed are counted and listed in
+``results.json``. A case passes only when none float.
+
+Calibration
+-----------
+
+Each level was also solved alone, fed as its sign-off run feeds it. The
+standard cells of the partition agree with the sign-off solver to within a
+few percent (mean drop at the cells 0.138 mV against 0.141 mV in the func VDD
+run, correlation 0.95). The worst point of the partition is its register
+file, and there the model differs. Sign-off's solver ties the centre of every
+pin shape of a macro into one node and puts the whole current there. With the
+current spread over the via landings, the partition-alone drop was 0.271%
+against sign-off's 0.392%. With the macro pins tied as in sign-off
+(``--macro-entry tied``), it is 0.377%. The table gives the tied figures of
+the partition and of the top with its partitions lumped as in sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rail
+     - Flat model alone (%)
+     - Sign-off (%)
+   * - ``vpu_pair``
+     - VDD
+     - 0.377
+     - 0.392
+   * - ``vpu_pair``
+     - VSS
+     - 0.427
+     - 0.377
+   * - ``vpu_pair_shift``
+     - VDD
+     - 0.027
+     - 0.027
+   * - ``vpu_pair_shift``
+     - VSS
+     - 0.027
+     - 0.025
+   * - ``conure_vpu``
+     - VDD
+     - 1.169
+     - 1.007
+   * - ``conure_vpu``
+     - VSS
+     - 1.164
+     - 1.046
+   * - ``conure_vpu_shift``
+     - VDD
+     - 0.472
+     - 0.441
+   * - ``conure_vpu_shift``
+     - VSS
+     - 0.481
+     - 0.418
+
+The model reads up to 16% more than sign-off at the top and 13% more in the
+partition's VSS grid, so it errs on the high side. The worst points of the
+top fall where sign-off puts them (near 16 um, 1.35 um in the func run).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rail
+     - Flat worst (mV)
+     - Flat worst (%)
+     - Where
+     - Sign-off sum (%)
+     - Verdict
+   * - func
+     - VDD
+     - 14.83
+     - 2.354
+     - ``u_pair0/u_rf_a.u_mem``, M4 at (21.78, 82.94)
+     - 1.006 + 0.392 = 1.399
+     - pass
+   * - func
+     - VSS
+     - 15.06
+     - 2.391
+     - ``u_pair0/u_rf_a.u_mem``, M4 at (21.18, 69.89)
+     - 1.046 + 0.377 = 1.423
+     - pass
+   * - shift
+     - VDD
+     - 3.92
+     - 0.623
+     - top, M1 at (16.45, 1.35)
+     - 0.441 + 0.027 = 0.467
+     - pass
+   * - shift
+     - VSS
+     - 3.53
+     - 0.560
+     - top, M1 at (15.88, 1.08)
+     - 0.418 + 0.025 = 0.443
+     - pass
+   * - single
+     - VDD
+     - 28.47
+     - 4.519
+     - ``u_pair0/u_rf_a.u_mem``
+     - 1.948 + 0.392 = 2.340
+     - fail (reported only)
+   * - single
+     - VSS
+     - 33.20
+     - 5.269
+     - ``u_pair3/u_rf_a.u_mem``
+     - 2.488 + 0.377 = 2.864
+     - fail (reported only)
+
+Each rail carries 145.7 mA in the func and single-row cases and 36.2 mA in
+shift, in about 313,000 nodes. A solve takes 4 to 6 s with the incomplete LU
+and about 35 s with the diagonal, which the single-row case needed. No shape
+floats in any case.
+
+The split does not hold. At the functional peak the flat drop is 2.39%,
+against 1.42% for the sum of the two sign-off figures, and it leaves 0.06 mV
+of the 2.4% budget. The worst drop of each partition lies between 9.9 mV
+(``u_pair3``) and 15.1 mV (``u_pair0``), while the top's own region reaches
+11.9 mV. Most of the difference is the drop in the top's grid over each
+partition, which the top's run hides by tying the partition's pin pieces
+together. With the register files' current entered as in sign-off
+(``--macro-entry tied``), the func case reads 2.355% on VDD and 2.489% on VSS
+and fails. The verdict of ``make flat-ir`` therefore rests on the macro model,
+and the margin is smaller than the model's own error.
+
+Bad input
+---------
+
+``make flat-ir-bad`` removes every M5-M6 via over ``u_pair0``
+(``--cut V5:20.034,0,90.504,83.97``). The partition's grid is then cut off,
+12,108 VDD and 12,112 VSS shapes float, 29.7 mA of load goes unfed, and the
+run fails as expected::
+
+   flat_ir: func: FAIL, worst 2.003 % of 0.63 V against 2.4 %, 24220 floating shapes
+   flat_ir: the bad-input run failed as expected
+
+A smaller cut that leaves the grid connected was also run. Removing the M5-M6
+vias over the western half of ``u_pair0`` only (``--cut
+V5:20.034,0,55.0,83.97``) raises the func drop from 14.8 mV to 214.9 mV
+(34.1%), because ``u_rf_a`` is then fed sideways through the partition's M2
+and M3. A cut of the M9 straps over a partition stops the run with an error
+instead, since the sources of the top's run land on those straps.
+
+Register files in shift
+-----------------------
+
+In the shift workload the register files take no clock edge. The port clock
+gates tie ``test_enable`` low, and the scan enable holds their enables off.
+The shift run therefore gives each register file only its leakage
+(0.1289 mW). The bound below assumes that both port clocks run at the shift
+period of 5.882 ns (170.0 MHz) with the gates open, and it takes the larger
+figure wherever the behaviour is unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Source
+     - Energy
+     - Power (mW)
+   * - ``rclk`` and ``wclk``
+     - ``internal_power`` of each clock pin, 1.345 pJ a rise and 1.345 pJ a
+       fall, not scaled from the view's 0.7 V
+     - 5.38 pJ a cycle
+     - 0.9147
+   * - 142 input pins
+     - 0.013 pJ a transition, every address, data, mask and enable pin
+       toggling once a cycle, whether or not the enables are set
+     - 1.846 pJ a cycle
+     - 0.3138
+   * - Output and the rest
+     - what the func run gives ``u_rf_a.u_mem`` beyond its clocks and
+       leakage, not scaled down to the shift rate
+     -
+     - 0.0689
+   * - Register file
+     -
+     -
+     - 1.2974
+   * - Each port clock gate
+     - ICGx2 internal energy with the gate open (at most 4.3 fJ a cycle)
+       and the gated clock net (30 fF at 0.63 V), rounded up to 20 fJ
+     -
+     - 0.0034
+
+With this power added to every register file and clock gate of every
+partition (``--extra-power 'u_rf_*.u_mem=0.0012974' --extra-power
+'u_rf_*.u_gate_*.u_icg=3.4e-6'``), each rail of the strip carries 61.0 mA
+instead of 36.2 mA in shift. The flat drop becomes 5.22 mV (0.828%) on VDD at
+``u_pair0/u_rf_a.u_mem`` and 5.39 mV (0.856%) on VSS in the top's region,
+well inside 2.4%. The partition alone, fed as in its sign-off run, reads
+0.100% (VDD) and 0.084% (VSS) with the current over the landings and 0.159%
+and 0.147% with the pins tied, against 0.5%.
+
+What the model leaves out
+-------------------------
+
+The analysis is static. It has no package or bump resistance, because the
+feeds are ideal at the source boxes, and it does not model decoupling or
+dynamic drop. The sheet resistances are the ones the sign-off run states, so
+the model takes no account of temperature or of the width dependence of
+resistance. A cell is tapped at one point on its rail instead of along its
+pin, and the register files' and banks' own internal grids beyond their M4
+pins are not known. The drop across the macro is therefore uncertain by about
+0.1% of the supply, as the two macro models show. Signal wires, fill and the
+partitions' abstracts play no part. The partition's power is that of its own
+run for all four instances, so any difference in activity between the lanes
+is not seen.
