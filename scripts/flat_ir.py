@@ -770,6 +770,9 @@ def describe(result, network, regions, cells, volts, net):
         "fixed": result["fixed"], "floating_nodes": result["floating"], "floating_shapes": result["floating_shapes"],
         "floating_amps": float(result["floating_amps"]), "residual": result["residual"],
         "seconds": result["seconds"], "method": result["method"], "removed": network.removed,
+        "floating_list": [(layer, "top" if owner == -1 else f"partition {owner}", [value / 1000 for value in box])
+                          for layer, owner, box in network.floating_list[:200]]
+        + [(layer, "via end", [x / 1000, y / 1000]) for layer, x, y in network.floating_points[:200]],
     }
 
 
@@ -902,6 +905,14 @@ def main():
                     f"({figure['x_um']:.3f}, {figure['y_um']:.3f}) {figure['layer']} in {figure['region']}, {where}; "
                     f"worst mV {regions_text(figure)}; {figure['amps'] * 1e3:.3f} mA, {figure['nodes']} nodes, "
                     f"{figure['floating_shapes']} floating shapes, {figure['seconds']:.1f} s ({figure['method']}); {summed}")
+            for figure in figures:
+                if figure["floating_shapes"]:
+                    layers = defaultdict(int)
+                    for layer, *_ in figure["floating_list"]:
+                        layers[layer] += 1
+                    log(f"{case} {figure['net']}: {figure['floating_shapes']} shapes and via ends with no path to a "
+                        f"feed, {figure['floating_amps'] * 1e3:.3f} mA unfed, listed in results.json: "
+                        + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
             worst = max(figure["drop_pct"] for figure in figures)
             floating = sum(figure["floating_shapes"] for figure in figures)
             passed = worst <= BUDGET_PCT and floating == 0
