@@ -320,6 +320,7 @@ flat-timing: verify-stages $(PAIR_NETLIST) $(TOP_NETLIST) $(PAIR_PARASITICS) $(T
 		grep "^flat_timing: $$mode \+$$corner setup" $(VERIFY)/timing/flat_$${mode}_$${corner}.log; \
 	done; done
 	@grep -h "^flat_timing: func SS, clocks" $(VERIFY)/timing/flat_func_SS.log
+	@grep -h "^flat_timing: func .. clock skew" $(VERIFY)/timing/flat_func_SS.log $(VERIFY)/timing/flat_func_FF.log
 
 # Area and clock targets of each level, the partition first, whose clock
 # latencies the top adds to its pins
@@ -341,13 +342,16 @@ targets: verify-stages
 # top's includes takes the partition's power from the partition's run in the
 # same workload. Left to itself, sign-off counts a partition at the power of
 # its latest run, whichever workload that was.
-POWER_INCLUDES := $(foreach level,$(LEVELS),$(foreach power,func shift,signoff/$(level)_$(power)_power.toml))
+POWER_INCLUDES := $(foreach level,$(LEVELS),$(foreach power,func shift,signoff/$(level)_$(power)_power.toml)) \
+	signoff/conure_vpu_single_power.toml
 power-includes-%:
 	@sed -n 2p $(filter %$*_power.toml,$(POWER_INCLUDES)) | sed 's/^# //' | sh -e
 
 # Sign-off of every level in each power workload from this checkout, the
 # partition first because the top reads its views and its runs' power, then
-# the project's own netlist checks and the hand-off reports. The two
+# the top's IR with a single bump row (whose miss is listed in pending, so
+# only an unlisted failure counts), the project's own netlist checks,
+# the flat IR analysis of the strip and the hand-off reports. The two
 # workloads of a level run side by side, each whole run in its own folder
 # under build/signoff with its log beside it.
 # The recipe names make through SUBMAKE, not MAKE, because make runs any
@@ -365,7 +369,12 @@ signoff: handoff
 	signoff run signoff/conure_vpu.toml -D power=shift --out build/signoff/conure_vpu_shift -j 4 > build/signoff/conure_vpu_shift.log 2>&1 & shift=$$!; \
 	wait $$func || status=1; wait $$shift || status=1; \
 	tail -1 build/signoff/conure_vpu.log build/signoff/conure_vpu_shift.log; \
-	$(SUBMAKE) -k scan-sim xsim flat-timing targets handoff-reports || status=1; \
+	$(SUBMAKE) power-includes-conure_vpu_single || status=1; \
+	signoff run signoff/conure_vpu_single.toml -D power=single --only power,ir --out build/signoff/conure_vpu_single -j 4 \
+		> build/signoff/conure_vpu_single.log 2>&1; \
+	tail -1 build/signoff/conure_vpu_single.log; \
+	python3 scripts/listed_misses.py build/signoff/conure_vpu_single/report.json || status=1; \
+	$(SUBMAKE) -k scan-sim xsim flat-timing flat-ir targets handoff-reports || status=1; \
 	exit $$status
 .PHONY: signoff
 

@@ -79,6 +79,37 @@ foreach delay {max min} {
 }
 puts [format "flat_timing: %-7s %s setup %7.1f ps (tns %.1f), hold %6.1f ps (tns %.1f); across partition pins setup %s, hold %s" \
     $mode $corner $setup $setup_tns $hold $hold_tns {*}$across]
+
+# Report the core clock's latency at every register, by domain
+# The spread over all five domains is the flat skew of the strip. The
+# domains' root gates are balanced by hand, so a partition's own tree can
+# meet its skew while the strip does not.
+if {$mode eq "func" && $::clock_tree_built} {
+    source flow/report.tcl
+    set scene [get_name [lindex [get_scenes] 0]]
+    set latencies {}
+    foreach pin [all_registers -clock_pins] {
+        if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set domain [expr {[regexp {^(u_pair[0-9])/} $name -> partition] ? $partition : "top"}]
+        set latency [clock_arrival $pin $scene]
+        if {$latency ne ""} {
+            dict lappend latencies $domain $latency
+            dict lappend latencies strip $latency
+        }
+    }
+    foreach domain [concat $partitions top strip] {
+        if {![dict exists $latencies $domain]} {
+            error "flat_timing: no register latency found in $domain"
+        }
+        set values [lsort -real [dict get $latencies $domain]]
+        puts [format "flat_timing: %s %s clock skew %-8s %5d registers, latency %.1f to %.1f ps, skew %.1f ps" \
+            $mode $corner $domain [llength $values] [lindex $values 0] [lindex $values end] \
+            [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+}
 report_checks -through $boundary -path_delay max -group_path_count 5 -format end
 report_checks -through $boundary -path_delay min -group_path_count 5 -format end
 report_checks -through $boundary -path_delay max

@@ -93,7 +93,22 @@ mkdir -p build/ci
 
 step "machine set-up" install_missing
 
+# Check that a dry run of sign-off only prints its recipe
+dry_run_signoff() {
+  local before=absent
+  [[ -e build/signoff ]] && before=present
+  mkdir -p build/ci
+  make -n signoff > build/ci/dry_run_signoff.log 2>&1 || { tail -5 build/ci/dry_run_signoff.log; return 1; }
+  grep -q "^signoff run signoff/conure_vpu.toml" build/ci/dry_run_signoff.log || { echo "no sign-off run in the printed recipe"; return 1; }
+  if [[ $before == absent && -e build/signoff ]]; then
+    echo "make -n signoff created build/signoff"
+    return 1
+  fi
+  echo "make -n signoff printed $(wc -l < build/ci/dry_run_signoff.log) lines and ran nothing"
+}
+
 # Check the reference model and the cases it writes
+step "dry run of sign-off" dry_run_signoff
 step "model self-test" python3 model/test_model.py
 step "cases match their generator" check_cases
 
