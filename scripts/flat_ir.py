@@ -761,9 +761,16 @@ def describe(result, network, regions, cells, volts, net):
     if regions:
         rest = drop[~claimed]
         by_region["top"] = float(rest.max()) if len(rest) else None
+    # Profile the drop by layer around the worst node
+    near = (np.abs(result["x"] - x) <= 15000) & (np.abs(result["y"] - y) <= 15000) & np.isfinite(drop)
+    by_layer = {}
+    for index, name in enumerate(result["layers"]):
+        mask = near & (result["layer"] == index)
+        if mask.any():
+            by_layer[name] = (float(drop[mask].min()) * 1e3, float(drop[mask].max()) * 1e3)
     worst_volts = float(drop[worst])
     return {
-        "net": net, "drop_mv": worst_volts * 1e3, "drop_pct": worst_volts / volts * 100,
+        "layers_mv": by_layer, "net": net, "drop_mv": worst_volts * 1e3, "drop_pct": worst_volts / volts * 100,
         "x_um": x / 1000, "y_um": y / 1000, "layer": layer, "region": place, "instance": where,
         "regions_mv": {name: value * 1e3 if value is not None else None for name, value in by_region.items()},
         "amps": result["load_amps"], "fed_amps": result["fed_amps"], "nodes": result["nodes"],
@@ -905,6 +912,8 @@ def main():
                     f"({figure['x_um']:.3f}, {figure['y_um']:.3f}) {figure['layer']} in {figure['region']}, {where}; "
                     f"worst mV {regions_text(figure)}; {figure['amps'] * 1e3:.3f} mA, {figure['nodes']} nodes, "
                     f"{figure['floating_shapes']} floating shapes, {figure['seconds']:.1f} s ({figure['method']}); {summed}")
+                profile = ", ".join(f"{name} {low:.2f}-{high:.2f}" for name, (low, high) in figure["layers_mv"].items())
+                log(f"{case} {net}: drop by layer within 15 um of the worst node, mV: {profile}")
             for figure in figures:
                 if figure["floating_shapes"]:
                     layers = defaultdict(int)
