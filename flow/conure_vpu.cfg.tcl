@@ -39,14 +39,16 @@ set top_routing_layer M7
 
 # Power grid
 # The M6 straps of both nets alternate at an even pitch along the whole
-# strip. Over u_pair3 a second set lies halfway between them. About 760 nets
-# run from the west column along u_pair0 on M6, so the west end keeps the
-# sparser pattern.
+# strip. Over u_pair3 a second set lies halfway between them, and over every
+# partition in the band of its register files, which draw most of its
+# current. About 760 nets run from the west column along u_pair0 on M6, so
+# the west end keeps the sparser pattern below that band.
 set grid_script flow/conure_vpu_grid.tcl
 set m6_strap_width 0.288
 set m6_strap_pitch 5.12
 set m6_strap_offset 1.0
 set m6_dense_instances {u_pair3}
+set m6_dense_band_bottom 54.0
 set m6_sparse_instances {u_pair1 u_pair2}
 set m6_power_share_max 30
 

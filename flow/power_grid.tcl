@@ -18,13 +18,26 @@ set keepouts {}
 if {[info exists m6_dense_instances]} {
     set layer [[ord::get_db_tech] findLayer M6]
     set die [$block getDieArea]
-    set dense_min [$die xMax]
-    set dense_max [$die xMin]
+
+    # Take the x ranges of the second set: the dense partitions over their
+    # whole height, and every partition in the band over the register files
+    set full {}
     foreach name $m6_dense_instances {
         set box [[$block findInst $name] getBBox]
-        set dense_min [expr {min($dense_min, [$box xMin])}]
-        set dense_max [expr {max($dense_max, [$box xMax])}]
+        lappend full [list [$box xMin] [$box xMax]]
     }
+    set band $full
+    if {[info exists m6_dense_band_bottom]} {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] in $hard_macros} {
+                lappend band [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+            }
+        }
+        set band_bottom [expr {round($m6_dense_band_bottom * $dbu)}]
+    } else {
+        set band_bottom [$die yMax]
+    }
+
     set pitch [expr {round($m6_strap_pitch * $dbu)}]
     set width [expr {round($m6_strap_width * $dbu)}]
     set clearance [expr {round(0.1 * $dbu)}]
@@ -33,10 +46,16 @@ if {[info exists m6_dense_instances]} {
         foreach start [list $y [expr {$y + $pitch / 2}]] {
             set low [expr {$start - $clearance}]
             set high [expr {min([$die yMax], $start + $width + $clearance)}]
-            foreach {x_min x_max} [list [$die xMin] $dense_min $dense_max [$die xMax]] {
-                if {$x_max > $x_min} {
-                    lappend keepouts [odb::dbObstruction_create $block $layer $x_min $low $x_max $high]
+            set ranges [lsort -integer -index 0 [expr {$start >= $band_bottom ? $band : $full}]]
+
+            # Block the gaps between the allowed ranges
+            set x [$die xMin]
+            foreach range [concat $ranges [list [list [$die xMax] [$die xMax]]]] {
+                lassign $range x_min x_max
+                if {$x_min > $x} {
+                    lappend keepouts [odb::dbObstruction_create $block $layer $x $low $x_min $high]
                 }
+                set x [expr {max($x, $x_max)}]
             }
         }
         incr y $pitch
