@@ -429,3 +429,9 @@ flat-ir-bad: flat-ir-dumps
 	if [ $$status -eq 1 ]; then echo "flat_ir: the bad-input run failed as expected"; \
 	elif [ $$status -eq 0 ]; then echo "flat_ir: the bad-input run passed, so the check cannot fail"; exit 1; \
 	else echo "flat_ir: the bad-input run did not finish"; exit 1; fi
+
+# Clock edges of each partition in the shift workload's window, from the
+# testbench's shift test with a probe bound into the top
+shift-rate:
+	@SHIFT_RATE_OUT=$(VERIFY)/shift_rate tests/shift_rate/run.sh
+.PHONY: shift-rate

@@ -124,8 +124,11 @@ column, the four partitions, the two channels and a top region sized for the
 top's cells at ``top_region_utilization`` and both banks.
 
 Row pieces narrower than ``min_row_width`` (18 um) beside the macros are
-blocked and removed, because ASAP7 puts no taps in rows under 14 um. Taps
-stand every 25 um.
+blocked and removed, because ASAP7 puts no taps in rows under 14 um. The
+rows along the south and north edges are removed too, because the rails of
+an edge row, their via stacks and the cells' wells reach up to 23 nm past
+the outline, where an abutting block would meet them. The M2 tracks repeat
+every row, so the next row keeps them. Taps stand every 25 um.
 
 Power grid
 ----------
@@ -145,18 +148,24 @@ a register file the second strap takes two copies of the pin strap's vias,
 one near each of its edges, so each macro's current enters the grid through
 twice the cuts of the pin straps alone. The second straps stay out of the pin
 channels between the macros, where M5 is the only vertical routing layer. No
-via is copied within a strap width of the die's edges, where its patches
-would reach outside the die.
+via is copied beyond a strap width outside the outermost rows' rails, where
+its patches would reach outside the die.
 
 The top's grid (``flow/conure_vpu_grid.tcl``) has M1 and M2 rails, M5 straps
 in the top region and the west column, M6 straps of both nets alternating
 along the whole strip, M7 straps that tie M6 to M8, and M8 and M9 straps that
 carry power only. Its pins are the M9 straps, where the bumps land. Over the
 partitions named in ``m6_dense_instances`` (``u_pair3``) a second set of M6
-straps lies halfway between the first. ``flow/power_grid.tcl`` keeps the
-second set off the rest of the strip with M6 obstructions, which it removes
-once the grid is built. About 760 nets run from the west column along
-``u_pair0`` on M6, so the west end keeps the sparser pattern.
+straps lies halfway between the first, and over every partition above
+``m6_dense_band_bottom`` (54 um), the band of the register files, which draw
+most of a partition's current. ``flow/power_grid.tcl`` keeps the second set
+off the rest of the strip with M6 obstructions, which it removes once the
+grid is built. About 760 nets run from the west column along ``u_pair0`` on
+M6, so below the band the west end keeps the sparser pattern.
+
+The grid generator runs straps half a rail width past the core, which lies
+on the die's edges, so the stage clips every supply strap and pin to the die
+and stops if a via would reach past it.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +183,9 @@ once the grid is built. About 760 nets run from the west column along
    * - First VDD strap
      - 1.0 um
      - ``m6_strap_offset``
+   * - Bottom of the band with the second set over every partition
+     - 54 um
+     - ``m6_dense_band_bottom``
    * - Largest M6 track share of the straps
      - 30%
      - ``m6_power_share_max``
@@ -196,7 +208,13 @@ supply via at M6 or below over a partition lies outside an M6 strap of its
 net, or when the M6 straps take more than ``m6_power_share_max`` of the M6
 tracks anywhere between the outer edges of ``u_pair1`` and ``u_pair2``. A
 track counts as taken where a signal wire on it would come within the
-minimum spacing of a strap. The present grid takes 15.1%.
+minimum spacing of a strap. The present grid takes 20.1%.
+
+``make flat-ir`` solves the top's grid and the grids of the four placed
+partitions as one network per rail, fed at the bumps, with every cell at the
+power of its own level's sign-off run (``runs/flat_ir.rst``). It checks that
+the drop of the whole strip stays within 2.4% of the supply at the peak,
+which the two levels' sign-off figures alone cannot show.
 
 ``make ir-estimate`` solves the grid of a placed or finished level with the
 instance powers of an earlier sign-off power run and the feed points of a
@@ -225,7 +243,19 @@ the buffer's input moves along the taps of the root. The target is the mean
 latency of the registers whose short paths end at the macro's inputs, less
 the level's lead, at the last repair corner (FF). The stage tries up to eight
 taps, stops when the pins come within 8 ps of the target, and keeps the
-nearest tap.
+nearest tap. The moving pin hangs on a buffer of its own
+(``macro_clock_feed``) placed beside the tap's driver. The taps are often
+trunk nets, and hung straight on one, the wire to the macro delayed every
+register below that trunk by up to 50 ps at SS.
+
+With ``skew_tuning_rounds`` set (the top), the stage then tunes the skew of
+the largest clock domain by buffer sizes. Each round takes the leaf group
+furthest from the middle of the domain's spread, tries every size of its
+leaf buffer and of the buffer that drives it, and keeps the change that most
+narrows the worst spread over both repair corners, with three registers of
+each leaf standing for it. At the top the two west-column leaves, fed over
+160 um from a trunk at the centre, otherwise come about 18 ps after the
+rest.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +273,10 @@ nearest tap.
      - 0 ps
      - 60 ps
      - ``macro_clock_lead``
+   * - Rounds of skew tuning
+     - none
+     - 24
+     - ``skew_tuning_rounds``
    * - Setup margin of repair
      - 5 ps
      - 5 ps

@@ -412,7 +412,9 @@ of 6.2. As built, the partition's outline is frozen at 70.47 um by 83.97 um
 and the strip at 467.64 um by 83.97 um.
 
 ASAP7 rows under 14 um beside a macro get no taps, so no cell may stand in
-such a row, and every row that holds cells is at least 18 um wide.
+such a row, and every row that holds cells is at least 18 um wide. Both
+levels leave the rows along the south and north edges empty, so no rail, via
+or well reaches past the outline (309 of the 311 rows hold cells).
 
 - Partition. The three RF macros stand along the north edge, flush with it.
   Their pins are all on the west edge in M4. Macro A (MY) and macro B (R0)
@@ -458,6 +460,38 @@ is above the 1.5 mW estimate, and each scratchpad bank counts its view's
 Each register-file port has its own clock gate behind the wrapper, enabled
 by the port's enable, so an idle port takes no clock edge.
 
+The shift peak departs from the specification's definition in one point. The
+register files' port gates tie ``test_enable`` low, and the scan enable holds
+their port enables off, so in shift the register files take no clock edge
+while every other gate is open. The register files are not scanned, and
+holding them still keeps their contents and their clock power out of the
+shift. To bound what this leaves out, the flat analysis was run with both
+port clocks of every register file toggling at each shift pulse (1.30 mW a
+register file at 170 MHz, from its view's clock energy with every input
+toggling) and each port gate open. The strip then drops 0.83% (VDD) and
+0.82% (VSS) against 0.57% and 0.52% without, and a partition on its own
+drops at most 0.16%, inside its 0.5%.
+
+In the shift workload's window (1,060 to 1,501 ns of the testbench's shift
+test), each partition's clock takes 90 rising edges against the core clock's
+375. ``test_mode`` rises at 1,077.7 ns and reaches the phase generator a few
+cycles later, so the window opens with about 18
+core-clock edges at the full rate before the phase rotation gives each
+partition one pulse every five cycles (170 MHz). Sign-off's activity of the
+shift runs states the same rate: 4.10e8 transitions a second at each
+partition's clock pin, 12% of the time high.
+
+The split of 1.9% and 0.5% is checked by the project's flat analysis of the
+strip, which solves the top's grid and the four partitions' grids as one
+network fed at the bumps. Each level's own sign-off run ties nodes that are
+not tied (the top ties a partition's pin pieces together, and the
+partition's run holds every crossing at one voltage), and joining nodes can
+only lower the drop, so the two figures do not bound their parts. The flat
+drop at the functional peak is 2.05% at the worst alignment, against 1.48%
+for the sum of the two levels' figures. Most of the difference lies at the
+register files along the north edge, which draw most of a partition's
+current through the few crossings above them.
+
 Bumps
 ~~~~~
 
@@ -487,16 +521,20 @@ M9     2 um of each net every 6 um (1 um spacing), power only; a landing pad
 M8     2 um of each net every 6 um, power only, along the whole strip
 M7     0.544 um of each net every 10.8 um, ties M8 to M6
 M6     0.288 um of each net every 5.12 um along the whole strip, alternating;
-       a second set between them over ``u_pair3``
+       a second set between them over ``u_pair3`` and over every partition
+       above 54 um
 M5     0.12 um of each net every 5.4 um in the top region and the west column
 =====  ==========================================================================
 
-Over ``u_pair1``, ``u_pair2`` and the top region the M6 straps take 15.1% of
+Over ``u_pair1``, ``u_pair2`` and the top region the M6 straps take 20.1% of
 the M6 tracks (a track counts as taken where a signal wire on it would come
 within the minimum spacing of a strap). The floorplan check holds this share
-to at most 30%. The west end keeps the same pattern, because about 760 nets
-run from the west column along ``u_pair0`` on M6, and with a second set there
-they would not fit across the west column's edge. In the top region every cell and bank pin lies within 2.7 um of an M5 strap
+to at most 30%. Below 54 um the west end keeps the same pattern, because about 760 nets
+run from the west column along ``u_pair0`` on M6, and with a second set over
+the whole height they would not fit across the west column's edge. Above 54
+um every partition has the second set, since the register files there draw
+most of its current. Without it the flat analysis read 2.41% at ``u_pair0``'s
+register file A. In the top region every cell and bank pin lies within 2.7 um of an M5 strap
 and 1.3 um of an M6 strap of each net, and the M5 straps pick up the banks'
 M4 stripes. Twice as many M5 straps there (every 2.7 um) crowded the routes
 over the banks, and the bank write paths then missed setup at SS by up to
