@@ -3,7 +3,8 @@ Design review
 
 Each row gives a case worked through the plan against the requirements, its
 severity, the change made, and the test or run that covers it. R14 to R18
-come from the power plan's second review. Runs named ``+test=...`` are
+come from the power plan's second review, and R19 to R24 from the points
+that stop an integrator reading release 1.0's hand-off. Runs named ``+test=...`` are
 runs of the top-level testbench.
 
 .. list-table::
@@ -145,6 +146,54 @@ runs of the top-level testbench.
        abutting pin pieces at the top's crossings
      - Estimates of the east-end cases; sign-off IR of the top at each
        rail's worst alignment
+   * - R19
+     - The GDS reached 23 nm past the abstract's south and north edges (the
+       edge rows' rails, their via stacks and wells, and the M5 straps and
+       pins), so a block abutting either edge would meet shapes its abstract
+       does not show
+     - high
+     - No rows along the south and north edges; supply straps and pins
+       clipped to the die
+     - ``make handoff-check`` (outline of both levels)
+   * - R20
+     - The partition's tree spread 56.9 ps at SS against 30 ps, because the
+       register files' clock feeds hung long wires on trunks of the tree and
+       delayed every register below them, the gated lane registers among
+       them; at the top the west column's leaves came 18 ps late
+     - medium
+     - Each register file's clock feed hangs on a buffer beside its tap; the
+       top tunes its skew by leaf buffer sizes
+     - ``make targets`` (skew of each level's tree); ``make flat-timing``
+       (flat skew, and hold at FF in every mode)
+   * - R21
+     - In shift the register files take no clock edge, which departs from
+       the specification's shift peak with every clock gate forced open
+     - low
+     - Stated in the plan and the integration notes, with its reason and
+       the clock rate of the shift window
+     - ``make flat-ir`` with the register files' clocks at the shift rate
+       (``runs/flat_ir.rst``); ``make shift-rate``
+   * - R22
+     - Each level's sign-off IR run ties nodes that are not tied, so the two
+       figures do not bound their parts, and the 2.4% sum was not checked;
+       flat, the strip read 2.41% at ``u_pair0``'s register file A
+     - high
+     - Flat analysis of the strip in ``make signoff``; a second M6 set over
+       every partition in the register files' band
+     - ``make flat-ir`` (func, shift, single row); ``make flat-ir-bad``
+   * - R23
+     - ``make -n signoff`` ran the sign-off recipe, because the line named
+       ``$(MAKE)``
+     - low
+     - The recipe names make through ``SUBMAKE``
+     - CI step "dry run of sign-off"
+   * - R24
+     - The top's picture showed mostly the supply grid, at a scale where
+       partitions, banks and cells could not be told apart
+     - low
+     - Placement by unit, routing and grid pictures of both levels, the top
+       in two halves, each with a legend
+     - ``make pictures``
    * - S1
      - The phase generator starts at whichever edge first samples
        ``test_mode``, and no port tells the tester which, so the scan ports

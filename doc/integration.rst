@@ -98,10 +98,10 @@ Outline
 -------
 
 The LEF abstracts are 70.47 um by 83.97 um (``vpu_pair``) and 467.64 um by
-83.97 um (``conure_vpu``). The GDS reaches up to 23 nm past the south and north
-edges: the M5 supply straps end 9 nm outside, their vias' enclosures 23 nm,
-and the kit cells' wells at the row ends about 6 nm. Keep at least that
-clearance between the unit and its neighbours in the tile.
+83.97 um (``conure_vpu``). Every shape of the GDS lies inside the outline,
+so the unit can abut its neighbours on every edge. The rows along the south
+and north edges hold no cells, and the supply straps and pins end at the
+outline.
 
 Power
 -----
@@ -136,16 +136,50 @@ the top and 0.5% inside a partition at the peak.
      - 18.70 mW
      - 1.01% / 1.05%
      - 0.39% / 0.38%
-   * - Shift, every clock gate open
+   * - Shift, every clock gate open but the register files' port gates
      - 22.8 mW
-     - 2.95 mW
-     - 0.44% / 0.42%
+     - 2.98 mW
+     - 0.43% / 0.43%
      - 0.03% / 0.03%
 
-Power is taken at SS, 0.63 V and 100 C. A single bump row does not meet the
-limit. At its worst alignment (the row 50 um from the south edge, and a strip
-end 99 um from its rail's nearest bump) the top drops 1.95% (VDD) and 2.49%
-(VSS) at the functional peak.
+Power is taken at SS, 0.63 V and 100 C. Each level's figure is judged against
+its own share. Their sum is checked by a flat analysis of the strip, which
+solves the top's grid and the four partitions' grids as one network fed at
+the bumps, because each level's own run ties nodes that are not tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Flat drop, VDD / VSS
+     - Sum of the levels' figures, VDD / VSS
+     - Limit
+   * - Functional peak, two rows
+     - 1.86% / 2.05%
+     - 1.48% / 1.39%
+     - 2.4%
+   * - Shift, two rows
+     - 0.57% / 0.52%
+     - 0.46% / 0.42%
+     - 2.4%
+   * - Shift with the register files clocked at every shift pulse
+     - 0.83% / 0.82%
+     - (no sign-off run)
+     - 2.4%
+
+In shift the register files take no clock edge: their port gates tie
+``test_enable`` low and the scan enable holds the port enables off. This
+departs from the specification's shift peak, in which every clock gate is
+forced open, and keeps the memories' contents and clock power out of the
+shift. The third row bounds what is left out. In the shift workload's
+window each partition's clock takes 90 rising edges against 375 of ``clk``,
+about 18 at the full rate before the phase rotation starts and then one
+every five cycles (170 MHz).
+
+A single bump row does not meet the limit. At its worst alignment (the row
+50 um from the south edge, and a strip end 99 um from its rail's nearest
+bump) the top drops 1.85% (VDD) and 2.47% (VSS) at the functional peak, and
+the flat analysis reads 3.95% and 5.29%.
 
 The SRAMs have a typical view only, so their timing carries a 10% derate at
 every corner, and their power is an estimate. Each register file counts the
