@@ -26,7 +26,7 @@ TIMED_STAGES := cts route eco eco_test finish
 
 .PHONY: all synth place cts route gds views handoff images reports ci ci-flow ci-top-flow ci-equivalence ci-top-synth check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
-all: handoff images reports
+all: handoff images pictures reports
 
 # A stage runs again only when the content of its inputs changes, not their
 # dates. Each stage keeps the md5 sums of its inputs in a stamp, which is

@@ -81,7 +81,8 @@ puts [format "flat_timing: %-7s %s setup %7.1f ps (tns %.1f), hold %6.1f ps (tns
     $mode $corner $setup $setup_tns $hold $hold_tns {*}$across]
 
 # Report the core clock's latency at every register, by domain
-# The spread over all five domains is the flat skew of the strip. The
+# Registers of the ring clock are left out. The spread over all five
+# domains is the flat skew of the strip. The
 # domains' root gates are balanced by hand, so a partition's own tree can
 # meet its skew while the strip does not.
 if {$mode eq "func" && $::clock_tree_built} {
@@ -94,8 +95,9 @@ if {$mode eq "func" && $::clock_tree_built} {
         }
         set name [get_full_name $pin]
         set domain [expr {[regexp {^(u_pair[0-9])/} $name -> partition] ? $partition : "top"}]
-        set latency [clock_arrival $pin $scene]
-        if {$latency ne ""} {
+        with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+        if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            set latency [expr {($early + $late) / 2.0 - [clock_rise clk]}]
             dict lappend latencies $domain $latency
             dict lappend latencies strip $latency
         }
@@ -105,7 +107,7 @@ if {$mode eq "func" && $::clock_tree_built} {
             error "flat_timing: no register latency found in $domain"
         }
         set values [lsort -real [dict get $latencies $domain]]
-        puts [format "flat_timing: %s %s clock skew %-8s %5d registers, latency %.1f to %.1f ps, skew %.1f ps" \
+        puts [format "flat_timing: %s %s clock skew of clk %-8s %5d registers, latency %.1f to %.1f ps, skew %.1f ps" \
             $mode $corner $domain [llength $values] [lindex $values 0] [lindex $values end] \
             [expr {[lindex $values end] - [lindex $values 0]}]]
     }
