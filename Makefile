@@ -365,16 +365,15 @@ signoff: handoff
 	wait $$func || status=1; wait $$shift || status=1; \
 	tail -1 build/signoff/vpu_pair.log build/signoff/vpu_pair_shift.log; \
 	$(SUBMAKE) power-includes-conure_vpu_func power-includes-conure_vpu_shift || status=1; \
+	$(SUBMAKE) power-includes-conure_vpu_single || status=1; \
 	signoff run signoff/conure_vpu.toml --out build/signoff/conure_vpu -j 4 > build/signoff/conure_vpu.log 2>&1 & func=$$!; \
 	signoff run signoff/conure_vpu.toml -D power=shift --out build/signoff/conure_vpu_shift -j 4 > build/signoff/conure_vpu_shift.log 2>&1 & shift=$$!; \
-	wait $$func || status=1; wait $$shift || status=1; \
-	tail -1 build/signoff/conure_vpu.log build/signoff/conure_vpu_shift.log; \
-	$(SUBMAKE) power-includes-conure_vpu_single || status=1; \
 	signoff run signoff/conure_vpu_single.toml -D power=single --only power,ir --out build/signoff/conure_vpu_single -j 4 \
-		> build/signoff/conure_vpu_single.log 2>&1; \
-	tail -1 build/signoff/conure_vpu_single.log; \
+		> build/signoff/conure_vpu_single.log 2>&1 & single=$$!; \
+	wait $$func || status=1; wait $$shift || status=1; wait $$single; \
+	tail -1 build/signoff/conure_vpu.log build/signoff/conure_vpu_shift.log build/signoff/conure_vpu_single.log; \
 	python3 scripts/listed_misses.py build/signoff/conure_vpu_single/report.json || status=1; \
-	$(SUBMAKE) -k scan-sim xsim flat-timing flat-ir targets handoff-reports || status=1; \
+	$(SUBMAKE) -k -j 3 scan-sim xsim flat-timing flat-ir targets handoff-reports || status=1; \
 	exit $$status
 .PHONY: signoff
 
