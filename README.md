@@ -12,71 +12,76 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 512-bit memory channels, the reduction tree and the register ring. It is built
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
-![Routed top level](runs/conure_vpu_route.png)
 
-**Status: both levels pass sign-off in both power workloads.** In the
-release run of `make signoff` from a fresh clone
-([runs/release_1.0.rst](runs/release_1.0.rst)), `vpu_pair`,
-`vpu_pair_shift`, `conure_vpu` and `conure_vpu_shift` each end
-`SIGNOFF PASS`, and `signoff run --release` passes at both levels (tag
-`v1.0`). `make signoff` itself ends with status 2, because the
-project's own target for the partition's clock-tree skew is missed (below).
-The figures come from that run, on the flow and RTL of commit `511e8cd`;
-the commits after it change only records, documents, the flow check's
-handling of shift mode and the single-row configuration.
+**Status: release 1.0.1 is in progress.** The figures below come from the
+development build of 2026-12-21 on the flow of commit `8a18e0d`: the
+partition's two sign-off runs of a release clone of that commit (both
+`SIGNOFF PASS`, 29 passed), the top's full functional run in the
+development build, and the project's own checks there. The top's run failed
+only `levels` (the development build's partition GDS had no full run of its
+own) and `record` (synthesis of the top now gives 24,263 cells and 454
+excepted endpoints against the 24,940 and 490 recorded); both are renewed
+for the release. Release 1.0 (tag `v1.0`, [runs/release_1.0.rst](runs/release_1.0.rst))
+remains the last signed-off release.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.176 ns at SS, 35 ps setup uncertainty | setup +31.7 ps, hold +7.6 ps (all modes, SS/TT/FF) | release `vpu_pair` |
-| Clock, top | 1.176 ns at SS | setup +41.3 ps, hold +6.2 ps (all modes, SS/TT/FF) | release `conure_vpu` |
-| Flat timing across the hierarchy | met | func setup +23.1 ps at SS, hold +3.6 ps at FF; shift and capture met | release `make flat-timing` |
-| Static IR, partition, func | 0.5% per rail | 0.39% VDD, 0.38% VSS (18.70 mW) | release `vpu_pair` |
-| Static IR, partition, shift | 0.5% per rail | 0.03%, 0.03% (2.95 mW) | release `vpu_pair_shift` |
-| Static IR, top, func, two bump rows | 1.9% per rail | 1.01% VDD, 1.05% VSS (91.8 mW) | release `conure_vpu` |
-| Static IR, top, shift, two bump rows | 1.9% per rail | 0.44%, 0.42% (22.8 mW) | release `conure_vpu_shift` |
-| Static IR, top, func, one bump row | (two rows required) | 1.95% VDD, 2.49% VSS (**missed**) | `conure_vpu_s05_single` |
-| Outline, partition / top | at most 5,918 / 39,270 um2, 84 um tall | 5,917.4 / 39,267.7 um2, 83.97 um | release sign-off goals |
+| Clock, partition | 1.176 ns at SS, 35 ps setup uncertainty | setup +31.9 ps, hold +10.8 ps (all modes, SS/TT/FF) | `vpu_pair`, release clone of `8a18e0d` |
+| Clock, top | 1.176 ns at SS | setup +38.4 ps, hold +6.2 ps (all modes, SS/TT/FF) | development `conure_vpu` |
+| Flat timing across the hierarchy | met | func setup +19.1 ps at SS, hold +1.9 ps at FF; shift and capture hold +5.4 ps at FF | development `make flat-timing` |
+| Flat clock skew of the strip (clk) | reported | 55.4 ps at SS, 46.4 ps at FF over 15,940 registers | development `make flat-timing` |
+| Static IR, partition, func | 0.5% per rail | 0.39% VDD, 0.38% VSS (18.69 mW) | `vpu_pair`, release clone |
+| Static IR, partition, shift | 0.5% per rail | 0.03%, 0.02% (2.98 mW) | `vpu_pair_shift`, release clone |
+| Static IR, top, func, two bump rows | 1.9% per rail | 1.09% VDD, 1.01% VSS (91.7 mW) | development `conure_vpu` |
+| Static IR, top, shift, two bump rows | 1.9% per rail | 0.43% (22.8 mW) | development `conure_vpu_shift` (power and IR only) |
+| Static IR, whole strip flat, func | 2.4% per rail | 1.86% VDD, 2.05% VSS (sum of the levels' figures 1.48%, 1.39%) | development `make flat-ir` |
+| Static IR, whole strip flat, shift | 2.4% per rail | 0.57% VDD, 0.52% VSS; 0.83%, 0.82% with the register files clocked | development `make flat-ir` |
+| Static IR, top, func, one bump row | (two rows required) | 1.85% VDD, 2.47% VSS; flat 3.95%, 5.29% (**missed**) | development `conure_vpu_single`, `make flat-ir` |
+| Outline, partition / top | at most 5,918 / 39,270 um2, 84 um tall | 5,917.4 / 39,267.7 um2, 83.97 um; GDS inside the outline | `make handoff-check` |
 | Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` |
-| Placed cells | about 129,000 | 4 x 19,614 + 41,136 = 119,592 | release sign-off placement |
+| Placed cells | about 129,000 | 4 x 19,929 + 40,921 = 120,637 | sign-off placement |
 | SRAMs | 14 | 14 (3 per partition, 2 in the top) | layout |
-| Partition utilization | 54% within 4 points | 56.3% | release `make targets` |
-| Channels between partitions | at most 12 um | 10.04 um | release `make targets` |
-| SLVT share | at most 35% of cells | 10.6% partition, 1.1% top | release `make targets` |
-| Hold-buffer area | under 10% of cell area | 0.48% partition, 7.31% top | release `make targets` |
-| Clock skew, top tree | 40 ps | 39.7 ps at SS, 30.4 ps at FF | release `make targets` |
-| Clock skew, partition tree | 30 ps | 56.9 ps at SS (**missed**), 25.1 ps at FF | release `make targets` |
-| M6 power share over the middle of the strip | at most 30% | 15.1% | floorplan check |
+| Partition utilization | 54% within 4 points | 56.7% | development `make targets` |
+| Channels between partitions | at most 12 um | 10.04 um | development `make targets` |
+| SLVT share | at most 35% of cells | 10.1% partition, 0.7% top | development `make targets` |
+| Hold-buffer area | under 10% of cell area | 1.18% partition, 7.83% top | development `make targets` |
+| Clock skew, top tree | 40 ps | 29.1 ps at SS, 24.4 ps at FF | development `make targets` |
+| Clock skew, partition tree | 30 ps | 28.3 ps at SS, 19.8 ps at FF | development `make targets` |
+| M6 power share over the middle of the strip | at most 30% | 20.1% | floorplan check |
 | Scan chains | 40, within 2% per phase | 40 | `make chain-defs` |
-| Shift simulation through every chain | passes | 64 passed, 0 failed | release `make scan-sim` |
-| Four-state reset check | no unknown control output | 20 passed, 0 failed | release `make xsim` |
+| Shift simulation through every chain | passes | 64 passed, 0 failed | development `make scan-sim` |
+| Four-state reset check | no unknown control output | 20 passed, 0 failed | development `make xsim` |
 | Power-up reset sequence | every start state cleared | 14 of 14 starts | `tests/powerup` |
-| Testbench, coverage, mutants | pass | pass at both levels | release sign-off |
+| Testbench, coverage, mutants | pass | pass at both levels | sign-off |
 
 ## What is closed and what is open
 
-Closed: the revised power grid at both levels (M6 straps along the whole
-strip with a via at every crossing with a partition pin strap, M8 and M9 at
-the kit's widest straps, whole-strap partition pins, register-file clock
-gates), IR drop at both levels in both workloads at each rail's worst
-two-row alignment, every sign-off check at both levels, flat timing, the
-chain definitions and shift simulation, and the hand-off views with every
-integrator check but the outline. The grid's development runs are in
-[runs/power_grid_revision.rst](runs/power_grid_revision.rst).
+Closed since release 1.0: the GDS of both levels lies inside its abstract
+([runs/outline.rst](runs/outline.rst)); the partition's tree meets its 30 ps
+at SS, and the top's its 40 ps
+([runs/clock_tree_skew.rst](runs/clock_tree_skew.rst)); the project's flat
+IR analysis of the strip checks the 2.4% sum, and a second M6 set over every
+partition's register-file band brought it from 2.41% to 2.05%
+([runs/flat_ir.rst](runs/flat_ir.rst)); the register files' behaviour in
+shift is stated and bounded; a dry run of `make signoff` runs nothing; and
+the layout pictures are drawn by unit, routing and grid
+(`runs/*_placement.png`, `runs/*_routing.png`, `runs/*_grid.png`).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- A single bump row misses the top's IR share (1.95% and 2.49% against
-  1.9%). The integration notes require two rows.
-- The partition's clock tree spreads 56.9 ps at SS against the 30 ps set for
-  it. Its latest registers hang on trees behind clock gates that the tree
-  builder balances apart from the main tree. Sign-off's clock and slack
-  checks pass.
-- The hand-off check fails the outline of both levels: the GDS reaches 23 nm
-  past the abstract's south and north edges.
-- Both levels' IR figures rest on the drop analysis's model of a hardened
-  block, which joins the block's current to the centre of each pin shape and
-  ties the shapes together, and on estimated SRAM power from typical-only
-  views ([doc/plan.rst](doc/plan.rst), [doc/integration.rst](doc/integration.rst)).
+- A single bump row misses the IR limit: the top drops 1.85% (VDD) and
+  2.47% (VSS) against its 1.9%, and the flat strip 3.95% and 5.29% against
+  2.4%. Each rail then has a bump only every 100 um. The integration notes
+  require two rows.
+- The flat analysis passes with 0.35% of the supply to spare, and its model
+  of a register file's current decides about 0.08% of that (2.05% with the
+  current spread over the macro's pin vias, 2.12% with it tied to one node
+  as sign-off ties it). Both the IR figures and this margin rest on the
+  register files' and banks' typical-only views and estimated power.
+- The top lost about 48 ps of its functional setup slack to the test-mode
+  hold repair at the banks' write-data pins; sign-off still reads +38.4 ps.
+- Mutant 29 (`test_mode` into the ring clock mux) survives sign-off's bench;
+  a unit test kills it ([doc/mutants.rst](doc/mutants.rst)).
 
 ## Documents
 
@@ -99,28 +104,32 @@ Open, with figures in `signoff/pending` and `runs/`:
 ## Building
 
 You need the tools named in [tools/README.rst](tools/README.rst), the ASAP7
-platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Python 3 and the
-sign-off command `signoff`, which judges every result and is the project's
-sign-off. Only its `SIGNOFF PASS` counts as signed off.
+platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Python 3 with
+NumPy and SciPy (`python3 -m pip install scipy` for the flat IR analysis),
+and the sign-off command `signoff`, which judges every result and is the
+project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs 14 steps: the reference model and cases, the power-up reset test,
+It runs 15 steps: a dry run of `make signoff` that must print the recipe
+and start nothing, the reference model and cases, the power-up reset test,
 sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
 equivalence proof of the placed partition, and the early sign-off of both
-levels. On a fresh clone of commit `0302ed1`, with an empty home, all 14
-passed in 879 s.
+levels. On a fresh clone of commit `8a18e0d`, with an empty home, all 15
+passed in 811 s.
 
-`make` builds both levels to GDS and the hand-off views (`make handoff`
-collects GDS, LEF, Liberty, netlists, SPEF and SDC per level under
-`build/handoff/`). `make signoff` runs the whole sign-off of both levels in
-both power workloads (func and shift, `-D power=shift`), the project's own
-netlist checks (`make scan-sim xsim flat-timing targets`) and
-`make handoff-reports`, which adds the sign-off's hold and IR reports to the
-hand-off. `make handoff-check` checks the hand-off as an integrator would
-([doc/backend.rst](doc/backend.rst)).
+`make` builds both levels to GDS, the hand-off views and the pictures
+(`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC per level
+under `build/handoff/`). `make signoff` runs the whole sign-off of both
+levels in both power workloads (func and shift, `-D power=shift`), the top's
+IR with a single bump row (a listed miss), the project's own checks (`make
+scan-sim xsim flat-timing flat-ir targets`) and `make handoff-reports`,
+which adds the sign-off's hold and IR reports to the hand-off. `make
+handoff-check` checks the hand-off as an integrator would, `make pictures`
+draws the layout pictures, and `make shift-rate` counts the clock edges of
+the shift window ([doc/backend.rst](doc/backend.rst)).
 `bash tests/run_bench.sh` runs the testbench alone.
