@@ -8,9 +8,9 @@ each partition into one node, and the partition's run is fed at one voltage
 at every crossing with the top's M6 straps. Joining nodes of a resistive grid
 can only lower its drop. The flat analysis solves the top's grid and the grids
 of the four partitions as one network per rail, so that the sum can be
-checked. The figures below are from the development build of 20 December
-2026: the layouts that the sign-off runs ``conure_vpu``, ``conure_vpu_shift``,
-``conure_vpu_single``, ``vpu_pair`` and ``vpu_pair_shift`` of that day read.
+checked. The calibration below is from the development build of 20
+December 2026, the layouts of release 1.0; the results give both those
+layouts and the layouts of release 1.0.1.
 
 Running it
 ----------
@@ -137,74 +137,81 @@ top fall where sign-off puts them (near 16 um, 1.35 um in the func run).
 Results
 -------
 
+The first figures came from the layouts of release 1.0 (sign-off runs of
+2026-12-20). There the split did not hold with any margin: at the functional
+peak the flat drop was 2.39% on VSS, against 1.42% for the sum of the two
+sign-off figures, and 2.49% with the register files' current tied as in
+sign-off. On the first layout of release 1.0.1 (GDS inside the outline, the
+new clock feeds) it read 2.411% on VSS and failed. Around the worst node, at
+``u_pair0``'s register file A, the drop rose from about 9 mV on M8 and M9 to
+15 mV on the macro's M4 pins. The register files draw most of a partition's
+current at its north edge, through the few crossings of the sparse M6 set
+with the partition's pin straps. Halving the resistance of each layer in
+turn gave 2.20% for M6, 2.22% for the M5-M6 vias and 1.86% for M8 (already
+at its widest strap and smallest spacing). The grid now carries the second M6
+set, with a via at each of its crossings, over every partition above 54 um.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Rail
-     - Flat worst (mV)
-     - Flat worst (%)
-     - Where
-     - Sign-off sum (%)
-     - Verdict
+     - Release 1.0 layout (%)
+     - Before the M6 band (%)
+     - With the M6 band (%)
+     - Where, with the band
+     - Sign-off sum, with the band (%)
    * - func
      - VDD
-     - 14.83
      - 2.354
-     - ``u_pair0/u_rf_a.u_mem``, M4 at (21.78, 82.94)
-     - 1.006 + 0.392 = 1.399
-     - pass
+     - 2.356
+     - 1.859
+     - ``u_pair1/u_rf_a.u_mem``, M4 at (102.30, 82.94)
+     - 1.089 + 0.394 = 1.483
    * - func
      - VSS
-     - 15.06
      - 2.391
-     - ``u_pair0/u_rf_a.u_mem``, M4 at (21.18, 69.89)
-     - 1.046 + 0.377 = 1.423
-     - pass
+     - 2.411
+     - 2.045
+     - ``u_pair0/u_rf_a.u_mem``, M4 at (21.18, 83.71)
+     - 1.008 + 0.379 = 1.387
    * - shift
      - VDD
-     - 3.92
      - 0.623
-     - top, M1 at (16.45, 1.35)
-     - 0.441 + 0.027 = 0.467
-     - pass
+     -
+     - 0.574
+     - top, M1 at (18.65, 0.81)
+     - 0.434 + 0.027 = 0.461
    * - shift
      - VSS
-     - 3.53
      - 0.560
-     - top, M1 at (15.88, 1.08)
-     - 0.418 + 0.025 = 0.443
-     - pass
+     -
+     - 0.523
+     - top, M1 at (18.61, 82.08)
+     - 0.398 + 0.025 = 0.423
    * - single
      - VDD
-     - 28.47
      - 4.519
+     -
+     - 3.950
      - ``u_pair0/u_rf_a.u_mem``
-     - 1.948 + 0.392 = 2.340
-     - fail (reported only)
+     - 1.852 + 0.394 = 2.245
    * - single
      - VSS
-     - 33.20
      - 5.269
+     -
+     - 5.288
      - ``u_pair3/u_rf_a.u_mem``
-     - 2.488 + 0.377 = 2.864
-     - fail (reported only)
+     - 2.468 + 0.379 = 2.847
 
-Each rail carries 145.7 mA in the func and single-row cases and 36.2 mA in
-shift, in about 313,000 nodes. A solve takes 4 to 6 s with the incomplete LU
-and about 35 s with the diagonal, which the single-row case needed. No shape
-floats in any case.
-
-The split does not hold. At the functional peak the flat drop is 2.39%,
-against 1.42% for the sum of the two sign-off figures, and it leaves 0.06 mV
-of the 2.4% budget. The worst drop of each partition lies between 9.9 mV
-(``u_pair3``) and 15.1 mV (``u_pair0``), while the top's own region reaches
-11.9 mV. Most of the difference is the drop in the top's grid over each
-partition, which the top's run hides by tying the partition's pin pieces
-together. With the register files' current entered as in sign-off
-(``--macro-entry tied``), the func case reads 2.355% on VDD and 2.489% on VSS
-and fails. The verdict of ``make flat-ir`` therefore rests on the macro model,
-and the margin is smaller than the model's own error.
+The func and shift cases pass with the band, the single-row case misses as
+sign-off's single-row run does. With the register files' current tied as in
+sign-off, the func case reads 1.899% (VDD) and 2.121% (VSS). The figures with
+the band are from the development build of 2026-12-21, the layouts of commit
+``8a18e0d``. Each rail carries 145.6 mA in the func and single-row cases and
+36.2 mA in shift, in about 312,000 nodes. A solve takes 5 to 7 s with the
+incomplete LU and about 30 s with the diagonal, which the single-row case
+needed. No shape floats in any case.
 
 Bad input
 ---------
@@ -269,9 +276,12 @@ figure wherever the behaviour is unknown.
 With this power added to every register file and clock gate of every
 partition (``--extra-power 'u_rf_*.u_mem=0.0012974' --extra-power
 'u_rf_*.u_gate_*.u_icg=3.4e-6'``), each rail of the strip carries 61.0 mA
-instead of 36.2 mA in shift. The flat drop becomes 5.22 mV (0.828%) on VDD at
-``u_pair0/u_rf_a.u_mem`` and 5.39 mV (0.856%) on VSS in the top's region,
-well inside 2.4%. The partition alone, fed as in its sign-off run, reads
+instead of 36.2 mA in shift. On the layouts of release 1.0 the flat drop
+became 5.22 mV (0.828%) on VDD at ``u_pair0/u_rf_a.u_mem`` and 5.39 mV
+(0.856%) on VSS in the top's region. On those of release 1.0.1 (development
+build of 2026-12-21) it is 5.21 mV (0.826%) on VDD and 5.17 mV (0.820%) on
+VSS, both in the top's west column, well inside 2.4%. The partition alone,
+fed as in its sign-off run, reads
 0.100% (VDD) and 0.084% (VSS) with the current over the landings and 0.159%
 and 0.147% with the pins tied, against 0.5%.
 
