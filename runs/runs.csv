@@ -53,3 +53,10 @@ conure_vpu_s05b,conure_vpu,signoff,41.3,0,6.2,0,0,5857,slack and electrical only
 conure_vpu_s05,conure_vpu,signoff,41.3,0,6.2,0,0,5857,SIGNOFF FAIL; 28 passed; func 91.8 mW; ir 1.01% and 1.05% (share 1.9%); levels failed while a second partition run rewrote the partition's reports; layout of c57705b
 conure_vpu_s05_shift,conure_vpu,signoff,41.3,0,6.2,0,0,5857,SIGNOFF PASS; 29 passed; shift 22.8 mW with each partition at 2.95 mW; ir 0.44% and 0.42%
 conure_vpu_s05_single,conure_vpu,signoff,,,,,,,power and ir only with one bump row at its worst alignment: 91.8 mW; ir 1.95% and 2.49% against 1.9% (listed miss)
+vpu_pair_s06a,vpu_pair,finish,22.7,0,11.0,0,0,3384,edge rows removed; register-file clock feeds on buffers beside their taps: skew 28.0 ps at SS and 19.7 ps at FF (56.9 and 25.1 before)
+vpu_pair_s06b,vpu_pair,finish,10.2,0,11.4,0,0,3384,skew tuning by leaf sizes tried on the partition: 28.8 ps at SS routed, worse; dropped
+vpu_pair_s06,vpu_pair,finish,23.6,0,11.0,0,0,3384,supply straps and pins clipped to the die: GDS bounding box equals the outline; skew 28.3 ps at SS and 19.8 ps at FF
+conure_vpu_s06a,conure_vpu,finish,10.4,0,8.6,0,0,32553,new floorplan and partition: tree skew 48.8 ps at SS against 40 (west-column leaves 18 ps late); test-mode hold repair cost 51 ps of setup
+conure_vpu_s06b,conure_vpu,finish,12.9,0,8.8,0,0,32586,skew tuning by leaf buffer sizes and bank clock feeds: skew 34.6 ps at SS and 35.8 ps at FF
+conure_vpu_s06,conure_vpu,finish,19.7,0,5.4,0,0,32627,second M6 set over every partition above 54 um: flat IR 1.86% and 2.05% (2.36% and 2.41% before); skew 29.1 ps at SS; M6 share 20.1%
+conure_vpu_s06_signoff,conure_vpu,signoff,38.4,0,6.2,0,0,5774,SIGNOFF FAIL; 28 passed; levels (partition GDS without a full run in this build) and record (synth cells 24263 and excepted endpoints 454 against 24940 and 490) failed; ir 1.09% and 1.01%
