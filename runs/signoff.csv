@@ -5,14 +5,14 @@ conure_vpu,bench_window_start_ns,6857
 conure_vpu,cell_area_um2,5856.57
 conure_vpu,core_area_um2,26503.5
 conure_vpu,die_area_um2,39267.7
-conure_vpu,excepted_endpoints,490
+conure_vpu,excepted_endpoints,454
 conure_vpu,exceptions,11
 conure_vpu,hold_slack_ns,0.006165
 conure_vpu,max_delays_ns,1.176
 conure_vpu,period_ns,1.176
 conure_vpu,power_mw,91.8154
 conure_vpu,setup_slack_ns,0.041336
-conure_vpu,synth_cells,24940
+conure_vpu,synth_cells,24263
 conure_vpu,timed_endpoints,57673
 conure_vpu,wire_length_um,443483
 conure_vpu_shift,bench_fma_per_kcycle,1000
@@ -21,14 +21,14 @@ conure_vpu_shift,bench_window_start_ns,6857
 conure_vpu_shift,cell_area_um2,5856.57
 conure_vpu_shift,core_area_um2,26503.5
 conure_vpu_shift,die_area_um2,39267.7
-conure_vpu_shift,excepted_endpoints,490
+conure_vpu_shift,excepted_endpoints,454
 conure_vpu_shift,exceptions,11
 conure_vpu_shift,hold_slack_ns,0.006165
 conure_vpu_shift,max_delays_ns,1.176
 conure_vpu_shift,period_ns,1.176
 conure_vpu_shift,power_mw,22.7917
 conure_vpu_shift,setup_slack_ns,0.041336
-conure_vpu_shift,synth_cells,24940
+conure_vpu_shift,synth_cells,24263
 conure_vpu_shift,timed_endpoints,57673
 conure_vpu_shift,wire_length_um,443483
 vpu_pair,bench_fma_per_kcycle,1000
