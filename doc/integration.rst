@@ -132,17 +132,20 @@ the top and 0.5% inside a partition at the peak.
      - Drop at the top, VDD / VSS
      - Drop in a partition, VDD / VSS
    * - Functional peak
-     - 91.8 mW
-     - 18.70 mW
-     - 1.01% / 1.05%
+     - 91.7 mW
+     - 18.69 mW
+     - 1.09% / 1.01%
      - 0.39% / 0.38%
    * - Shift, every clock gate open but the register files' port gates
      - 22.8 mW
-     - 2.98 mW
-     - 0.43% / 0.43%
-     - 0.03% / 0.03%
+     - 2.97 mW
+     - 0.43% / 0.40%
+     - 0.03% / 0.02%
 
-Power is taken at SS, 0.63 V and 100 C. Each level's figure is judged against
+Power is taken at SS, 0.63 V and 100 C, and every figure here comes from the
+release 1.0.1 run (see its record), the bound with the register files
+clocked from the flat analysis of its layouts with their power added. Each
+level's figure is judged against
 its own share. Their sum is checked by a flat analysis of the strip, which
 solves the top's grid and the four partitions' grids as one network fed at
 the bumps, because each level's own run ties nodes that are not tied.
