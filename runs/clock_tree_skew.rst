@@ -40,34 +40,54 @@ came out 0.5 ps worse with tuning than without.
      - Skew at FF (ps)
      - Setup at SS (ps)
      - Hold at FF (ps)
-   * - ``vpu_pair``, release 1.0
+   * - ``vpu_pair``, release 1.0 (sign-off)
      - 56.9
      - 25.1
      - +31.7
      - +7.6
-   * - ``vpu_pair``, feed buffers
+   * - ``vpu_pair``, feed buffers (flow)
      - 28.3
      - 19.8
      - +23.6
      - +11.0
-   * - ``conure_vpu``, release 1.0
+   * - ``vpu_pair``, release 1.0.1 (sign-off)
+     - 28.3
+     - 19.8
+     - +32.0
+     - +10.8
+   * - ``conure_vpu``, release 1.0 (sign-off)
      - 39.7
      - 30.4
      - +41.3
      - +6.2
-   * - ``conure_vpu``, new floorplan, no tuning
+   * - ``conure_vpu``, new floorplan, no tuning (flow)
      - 48.8
      - 43.8
      - +10.4
      - +8.6
-   * - ``conure_vpu``, feed buffers and tuning
+   * - ``conure_vpu``, feed buffers and tuning (flow)
      - 34.6
      - 35.8
      - +12.9
      - +8.8
+   * - ``conure_vpu``, with the M6 band of the flat IR fix (flow)
+     - 29.1
+     - 24.4
+     - +19.7
+     - +5.4
+   * - ``conure_vpu``, release 1.0.1 (sign-off)
+     - 29.1
+     - 24.4
+     - +38.4
+     - +6.2
 
-The figures after the change are the flow's own clock report and finished
-timing on the development build of 2026-12-21, with extracted parasitics.
-The top lost about 48 ps of setup to the test-mode hold repair after the
-functional repair had reached +60.4 ps; its worst paths end at the banks'
-write-data pins.
+Skew is the flow's clock report on extracted parasitics (``make targets``
+reads the same). Rows marked flow give the flow's finished timing on the
+development build of 2026-12-21; rows marked sign-off give the sign-off
+slack of the release runs. The top loses about 40 ps of setup to the
+test-mode hold repair after the functional repair has reached +60 ps; its
+worst paths end at the banks' write-data pins. Flat, with both levels'
+parasitics, the strip's registers of ``clk`` spread 55.4 ps at SS and 46.4
+ps at FF across the five domains, and hold at FF is met in every mode
+(+1.9 ps in func, +5.4 ps in shift and capture), as the release record
+gives.
