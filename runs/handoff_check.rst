@@ -1,6 +1,25 @@
 Hand-off check
 ==============
 
+``make handoff-check`` ran on the hand-off of release 1.0.1 (the layouts
+of the release run in ``release_1.0.1.rst``) and passed every check at both
+levels. The GDS of each level now lies inside its abstract, so the outline
+check passes without the clearance that release 1.0 needed.
+
+.. code-block:: text
+
+   check_handoff: pass vpu_pair outline: 70.47 x 83.97 um, equal to the GDS cell's bounding box
+   check_handoff: pass vpu_pair pins: 1949 shapes of 277 LEF pins on GDS metal of their own nets, 277 GDS labels
+   check_handoff: pass vpu_pair sdc func: no warning or error in a fresh session (worst slack max 24.7, worst slack min 20.1 ps)
+   check_handoff: pass conure_vpu outline: 467.64 x 83.97 um, equal to the GDS cell's bounding box
+   check_handoff: pass conure_vpu pins: 2400 shapes of 1413 LEF pins on GDS metal of their own nets, 1413 GDS labels
+   check_handoff: pass conure_vpu sdc func: no warning or error in a fresh session (worst slack max 19.7, worst slack min 23.7 ps)
+   check_handoff: pass chains: 40 chains with ports, phase, length, order and inversion parity, capture order and scan_mark offsets
+   check_handoff: every check passed
+
+Release 1.0
+-----------
+
 ``make handoff-check`` ran on the release's hand-off (the layouts of the
 release run in ``release_1.0.rst``). Every check but the outline passes at
 both levels, including each SDC read in a fresh timing session on the

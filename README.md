@@ -13,46 +13,43 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
 
-**Status: release 1.0.1 is in progress.** The figures below come from the
-development build of 2026-12-21 on the flow of commit `8a18e0d`: the
-partition's two sign-off runs of a release clone of that commit (both
-`SIGNOFF PASS`, 29 passed), the top's full functional run in the
-development build, and the project's own checks there. The top's run failed
-only `levels` (the development build's partition GDS had no full run of its
-own) and `record` (synthesis of the top now gives 24,263 cells and 454
-excepted endpoints against the 24,940 and 490 recorded); both are renewed
-for the release. Release 1.0 (tag `v1.0`, [runs/release_1.0.rst](runs/release_1.0.rst))
-remains the last signed-off release.
+**Status: both levels pass sign-off in both power workloads, release 1.0.1.**
+In the release run of `make signoff` from a fresh clone of commit `8b4c92b`
+([runs/release_1.0.1.rst](runs/release_1.0.1.rst)), `vpu_pair`,
+`vpu_pair_shift`, `conure_vpu` and `conure_vpu_shift` each end
+`SIGNOFF PASS`, `make signoff` ends with status 0, and `signoff run
+--release` RELEASE_VERDICTS (tag `v1.0.1`). The figures come from that run;
+the commits after `8b4c92b` change only documents, records and pictures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.176 ns at SS, 35 ps setup uncertainty | setup +31.9 ps, hold +10.8 ps (all modes, SS/TT/FF) | `vpu_pair`, release clone of `8a18e0d` |
-| Clock, top | 1.176 ns at SS | setup +38.4 ps, hold +6.2 ps (all modes, SS/TT/FF) | development `conure_vpu` |
-| Flat timing across the hierarchy | met | func setup +19.1 ps at SS, hold +1.9 ps at FF; shift and capture hold +5.4 ps at FF | development `make flat-timing` |
-| Flat clock skew of the strip (clk) | reported | 55.4 ps at SS, 46.4 ps at FF over 15,940 registers | development `make flat-timing` |
-| Static IR, partition, func | 0.5% per rail | 0.39% VDD, 0.38% VSS (18.69 mW) | `vpu_pair`, release clone |
-| Static IR, partition, shift | 0.5% per rail | 0.03%, 0.02% (2.98 mW) | `vpu_pair_shift`, release clone |
-| Static IR, top, func, two bump rows | 1.9% per rail | 1.09% VDD, 1.01% VSS (91.7 mW) | development `conure_vpu` |
-| Static IR, top, shift, two bump rows | 1.9% per rail | 0.43% (22.8 mW) | development `conure_vpu_shift` (power and IR only) |
-| Static IR, whole strip flat, func | 2.4% per rail | 1.86% VDD, 2.05% VSS (sum of the levels' figures 1.48%, 1.39%) | development `make flat-ir` |
-| Static IR, whole strip flat, shift | 2.4% per rail | 0.57% VDD, 0.52% VSS; 0.83%, 0.82% with the register files clocked | development `make flat-ir` |
-| Static IR, top, func, one bump row | (two rows required) | 1.85% VDD, 2.47% VSS; flat 3.95%, 5.29% (**missed**) | development `conure_vpu_single`, `make flat-ir` |
-| Outline, partition / top | at most 5,918 / 39,270 um2, 84 um tall | 5,917.4 / 39,267.7 um2, 83.97 um; GDS inside the outline | `make handoff-check` |
+| Clock, partition | 1.176 ns at SS, 35 ps setup uncertainty | setup +32.0 ps, hold +10.8 ps (all modes, SS/TT/FF) | release `vpu_pair` |
+| Clock, top | 1.176 ns at SS | setup +38.4 ps, hold +6.2 ps (all modes, SS/TT/FF) | release `conure_vpu` |
+| Flat timing across the hierarchy | met | func setup +19.1 ps at SS, hold +1.9 ps at FF; shift and capture hold +5.4 ps at FF | release `make flat-timing` |
+| Flat clock skew of the strip (clk) | reported | 55.4 ps at SS, 46.4 ps at FF over 15,940 registers | release `make flat-timing` |
+| Static IR, partition, func | 0.5% per rail | 0.39% VDD, 0.38% VSS (18.69 mW) | release `vpu_pair` |
+| Static IR, partition, shift | 0.5% per rail | 0.03%, 0.02% (2.97 mW) | release `vpu_pair_shift` |
+| Static IR, top, func, two bump rows | 1.9% per rail | 1.09% VDD, 1.01% VSS (91.7 mW) | release `conure_vpu` |
+| Static IR, top, shift, two bump rows | 1.9% per rail | 0.43% VDD, 0.40% VSS (22.8 mW) | release `conure_vpu_shift` |
+| Static IR, whole strip flat, func | 2.4% per rail | 1.86% VDD, 2.05% VSS (sum of the levels' figures 1.48%, 1.39%) | release `make flat-ir` |
+| Static IR, whole strip flat, shift | 2.4% per rail | 0.57% VDD, 0.52% VSS; 0.83%, 0.82% with the register files clocked | release `make flat-ir` |
+| Static IR, top, func, one bump row | (two rows required) | 1.85% VDD, 2.47% VSS; flat 3.95%, 5.29% (**missed**) | release `conure_vpu_single`, `make flat-ir` |
+| Outline, partition / top | at most 5,918 / 39,270 um2, 84 um tall | 5,917.4 / 39,267.7 um2, 83.97 um; GDS inside the outline | release sign-off goals, `make handoff-check` |
 | Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` |
-| Placed cells | about 129,000 | 4 x 19,929 + 40,921 = 120,637 | sign-off placement |
+| Placed cells | about 129,000 | 4 x 19,929 + 40,921 = 120,637 | release sign-off placement |
 | SRAMs | 14 | 14 (3 per partition, 2 in the top) | layout |
-| Partition utilization | 54% within 4 points | 56.7% | development `make targets` |
-| Channels between partitions | at most 12 um | 10.04 um | development `make targets` |
-| SLVT share | at most 35% of cells | 10.1% partition, 0.7% top | development `make targets` |
-| Hold-buffer area | under 10% of cell area | 1.18% partition, 7.83% top | development `make targets` |
-| Clock skew, top tree | 40 ps | 29.1 ps at SS, 24.4 ps at FF | development `make targets` |
-| Clock skew, partition tree | 30 ps | 28.3 ps at SS, 19.8 ps at FF | development `make targets` |
+| Partition utilization | 54% within 4 points | 56.7% | release `make targets` |
+| Channels between partitions | at most 12 um | 10.04 um | release `make targets` |
+| SLVT share | at most 35% of cells | 10.1% partition, 0.7% top | release `make targets` |
+| Hold-buffer area | under 10% of cell area | 1.18% partition, 7.83% top | release `make targets` |
+| Clock skew, top tree | 40 ps | 29.1 ps at SS, 24.4 ps at FF | release `make targets` |
+| Clock skew, partition tree | 30 ps | 28.3 ps at SS, 19.8 ps at FF | release `make targets` |
 | M6 power share over the middle of the strip | at most 30% | 20.1% | floorplan check |
 | Scan chains | 40, within 2% per phase | 40 | `make chain-defs` |
-| Shift simulation through every chain | passes | 64 passed, 0 failed | development `make scan-sim` |
-| Four-state reset check | no unknown control output | 20 passed, 0 failed | development `make xsim` |
+| Shift simulation through every chain | passes | 64 passed, 0 failed | release `make scan-sim` |
+| Four-state reset check | no unknown control output | 20 passed, 0 failed | release `make xsim` |
 | Power-up reset sequence | every start state cleared | 14 of 14 starts | `tests/powerup` |
-| Testbench, coverage, mutants | pass | pass at both levels | sign-off |
+| Testbench, coverage, mutants | pass | pass at both levels | release sign-off |
 
 ## What is closed and what is open
 
@@ -78,8 +75,12 @@ Open, with figures in `signoff/pending` and `runs/`:
   current spread over the macro's pin vias, 2.12% with it tied to one node
   as sign-off ties it). Both the IR figures and this margin rest on the
   register files' and banks' typical-only views and estimated power.
-- The top lost about 48 ps of its functional setup slack to the test-mode
-  hold repair at the banks' write-data pins; sign-off still reads +38.4 ps.
+- The top loses about 40 ps of its functional setup slack to the test-mode
+  hold repair, on paths into the banks' write-data pins; sign-off still reads
+  +38.4 ps at SS.
+- Across the five clock domains the strip's registers spread 55.4 ps at SS
+  (46.4 ps at FF), while each domain meets its own tree target. No target
+  bounds the flat figure; flat timing meets setup and hold in every mode.
 - Mutant 29 (`test_mode` into the ring clock mux) survives sign-off's bench;
   a unit test kills it ([doc/mutants.rst](doc/mutants.rst)).
 
