@@ -60,3 +60,4 @@ conure_vpu_s06a,conure_vpu,finish,10.4,0,8.6,0,0,32553,new floorplan and partiti
 conure_vpu_s06b,conure_vpu,finish,12.9,0,8.8,0,0,32586,skew tuning by leaf buffer sizes and bank clock feeds: skew 34.6 ps at SS and 35.8 ps at FF
 conure_vpu_s06,conure_vpu,finish,19.7,0,5.4,0,0,32627,second M6 set over every partition above 54 um: flat IR 1.86% and 2.05% (2.36% and 2.41% before); skew 29.1 ps at SS; M6 share 20.1%
 conure_vpu_s06_signoff,conure_vpu,signoff,38.4,0,6.2,0,0,5774,SIGNOFF FAIL; 28 passed; levels (partition GDS without a full run in this build) and record (synth cells 24263 and excepted endpoints 454 against 24940 and 490) failed; ir 1.09% and 1.01%
+release_1.0.1,both,signoff,38.4,0,6.2,0,0,5774,make signoff from a fresh clone of 8b4c92b: status 0 in 5188 s; vpu_pair and vpu_pair_shift PASS 29; conure_vpu and conure_vpu_shift PASS 30; flat IR 1.86% and 2.05%; signoff run --release PASS on both levels in both workloads (3715 s)

@@ -13,13 +13,12 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
 
-**Status: both levels pass sign-off in both power workloads (release 1.0.1 run).**
+**Status: both levels pass sign-off in both power workloads, release 1.0.1.**
 In the release run of `make signoff` from a fresh clone of commit `8b4c92b`
 ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)), `vpu_pair`,
 `vpu_pair_shift`, `conure_vpu` and `conure_vpu_shift` each end
-`SIGNOFF PASS` and `make signoff` ends with status 0. Under `signoff run
---release`, `vpu_pair` and `vpu_pair_shift` pass; the top's two release
-runs were still in progress when this was written. The figures come from that run;
+`SIGNOFF PASS`, `make signoff` ends with status 0, and `signoff run
+--release` passes at both levels in both workloads (tag `v1.0.1`). The figures come from that run;
 the commits after `8b4c92b` change only documents, records and pictures.
 
 | Target | Specification | Measured | Run |
