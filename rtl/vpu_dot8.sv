@@ -6,6 +6,7 @@ module vpu_dot8 #(
   input  logic        clk,
   input  logic        test_enable,
   input  logic        first_load,
+  input  logic        pass,
   input  logic        result_load,
   input  logic        high,
   input  logic        keep,
@@ -17,6 +18,8 @@ module vpu_dot8 #(
 
   logic               first_clk;
   logic               result_clk;
+  logic               pick_low;
+  logic               pick_high;
   logic signed [7:0]  a_low;
   logic signed [7:0]  b_low;
   logic signed [7:0]  a_high;
@@ -41,10 +44,14 @@ module vpu_dot8 #(
   );
 
   // Pick the byte pair
-  assign a_low = high ? a[23:16] : a[7:0];
-  assign b_low = high ? b[23:16] : b[7:0];
-  assign a_high = high ? a[31:24] : a[15:8];
-  assign b_high = high ? b[31:24] : b[15:8];
+  // Both selects stay low until the first stage is due to load, so the multipliers hold at
+  // zero without a gate beyond the byte mux.
+  assign pick_low = pass && !high;
+  assign pick_high = pass && high;
+  assign a_low = ({8{pick_high}} & a[23:16]) | ({8{pick_low}} & a[7:0]);
+  assign b_low = ({8{pick_high}} & b[23:16]) | ({8{pick_low}} & b[7:0]);
+  assign a_high = ({8{pick_high}} & a[31:24]) | ({8{pick_low}} & a[15:8]);
+  assign b_high = ({8{pick_high}} & b[31:24]) | ({8{pick_low}} & b[15:8]);
   assign product_low = a_low * b_low;
 
   generate
@@ -66,14 +73,17 @@ module vpu_dot8 #(
       assign sum = addend + {{16{product_low_q[15]}}, product_low_q} + {{16{product_high_q[15]}}, product_high_q};
     end else begin : g_one_mac
       logic [31:0]        partial;
+      logic [31:0]        c_pass;
       logic signed [7:0]  a_high_q;
       logic signed [7:0]  b_high_q;
       logic signed [15:0] product_high;
 
       // Accumulate the low byte in the first stage
       // TDOT8 issues a DOT8 every cycle, so each stage still needs a multiplier of its own.
+      assign c_pass = c & {32{pass}};
+
       always_ff @(posedge first_clk) begin
-        partial <= c + {{16{product_low[15]}}, product_low};
+        partial <= c_pass + {{16{product_low[15]}}, product_low};
         a_high_q <= a_high;
         b_high_q <= b_high;
         addend <= c;

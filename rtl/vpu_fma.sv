@@ -2,6 +2,7 @@
 
 module vpu_fma (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic        in_bf16,
   input  logic        in_neg_prod,
@@ -92,20 +93,52 @@ module vpu_fma (
   end
 
   // Addend of a predicated-off lane
+  logic e1_hold;
+  logic e2_hold;
+  logic e3_hold;
+  logic e1_held_clk;
+  logic e2_held_clk;
+  logic e3_held_clk;
   logic [31:0] e1_held_c;
   logic [31:0] e2_held_c;
   logic [31:0] e3_held_c;
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_keep) begin
-      e1_held_c <= in_c;
-    end
-    if (e1_valid && e1_keep) begin
-      e2_held_c <= e1_held_c;
-    end
-    if (e2_valid && e2_keep) begin
-      e3_held_c <= e2_held_c;
-    end
+  // Gate each stage with its load
+  assign e1_hold = in_valid && in_keep;
+  assign e2_hold = e1_valid && e1_keep;
+  assign e3_hold = e2_valid && e2_keep;
+
+  vpu_clock_gate u_gate_held1 (
+    .clk_in      (clk),
+    .enable      (e1_hold),
+    .test_enable (test_enable),
+    .clk_out     (e1_held_clk)
+  );
+
+  vpu_clock_gate u_gate_held2 (
+    .clk_in      (clk),
+    .enable      (e2_hold),
+    .test_enable (test_enable),
+    .clk_out     (e2_held_clk)
+  );
+
+  vpu_clock_gate u_gate_held3 (
+    .clk_in      (clk),
+    .enable      (e3_hold),
+    .test_enable (test_enable),
+    .clk_out     (e3_held_clk)
+  );
+
+  always_ff @(posedge e1_held_clk) begin
+    e1_held_c <= in_c;
+  end
+
+  always_ff @(posedge e2_held_clk) begin
+    e2_held_c <= e1_held_c;
+  end
+
+  always_ff @(posedge e3_held_clk) begin
+    e3_held_c <= e2_held_c;
   end
 
   // Result register

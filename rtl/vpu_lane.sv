@@ -16,11 +16,13 @@ module vpu_lane #(
   input  logic [5:0]  unit_op,
   input  logic [7:0]  unit_imm,
   input  logic        unit_load,
+  input  logic        unit_pass,
   input  logic        unit_seed,
   input  logic        unit_keep,
   input  logic [31:0] partner_b,
 
   input  logic        dot_first_load,
+  input  logic        dot_pass,
   input  logic        dot_result_load,
   input  logic        dot_keep,
 
@@ -49,6 +51,8 @@ module vpu_lane #(
   logic        write_back_clk;
   logic [31:0] operand_a;
   logic [31:0] operand_c;
+  logic [31:0] unit_a;
+  logic [31:0] unit_b;
   logic [31:0] alu_result;
   logic [31:0] seed;
   logic [31:0] unit_result;
@@ -89,12 +93,17 @@ module vpu_lane #(
     operand_c <= next_c;
   end
 
+  // Isolate the one-stage units
+  // The FMA takes the operand registers directly, because its first stage is the critical path.
+  assign unit_a = operand_a & {32{unit_pass}};
+  assign unit_b = operand_b & {32{unit_pass}};
+
   // Compute the one-stage units
   vpu_alu u_alu (
     .op        (unit_op),
     .perm      (unit_imm),
-    .a         (operand_a),
-    .b         (operand_b),
+    .a         (unit_a),
+    .b         (unit_b),
     .partner_b (partner_b),
     .result    (alu_result),
     .compare   (compare)
@@ -102,7 +111,7 @@ module vpu_lane #(
 
   vpu_seed u_seed (
     .op   (unit_op[1:0]),
-    .x    (operand_b),
+    .x    (unit_b),
     .seed (seed)
   );
 
@@ -130,6 +139,7 @@ module vpu_lane #(
     .clk         (clk),
     .test_enable (test_enable),
     .first_load  (dot_first_load),
+    .pass        (dot_pass),
     .result_load (dot_result_load),
     .high        (unit_imm[0]),
     .keep        (dot_keep),
@@ -142,6 +152,7 @@ module vpu_lane #(
   // Compute the fused multiply-add
   vpu_fma u_fma (
     .clk         (clk),
+    .test_enable (test_enable),
     .in_valid    (fma_valid),
     .in_bf16     (fma_bf16),
     .in_neg_prod (fma_neg_prod),

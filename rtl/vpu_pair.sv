@@ -61,6 +61,10 @@ module vpu_pair #(
   logic [15:0] uop_imm_q;
   logic [31:0] uop_scalar_q;
   logic        row_valid_q;
+  logic        immediate_load;
+  logic        scalar_load;
+  logic        immediate_clk;
+  logic        scalar_clk;
   logic        row_clk;
   logic [63:0] row_data_q;
 
@@ -102,11 +106,13 @@ module vpu_pair #(
   logic [5:0]  unit_op;
   logic [7:0]  unit_imm;
   logic        unit_load;
+  logic        unit_pass;
   logic        unit_seed;
   logic [1:0]  unit_keep;
   logic        compare_load;
   logic [1:0]  compare_mask;
   logic        dot_first_load;
+  logic        dot_pass;
   logic        dot_result_load;
   logic [1:0]  dot_keep;
   logic [1:0]  fma_valid;
@@ -153,12 +159,39 @@ module vpu_pair #(
     uop_sel_c_q <= uop_sel_c;
     uop_mask_q <= uop_mask;
     uop_wen_q <= uop_wen;
-    uop_imm_q <= uop_imm;
-    uop_scalar_q <= uop_scalar;
     row_valid_q <= row_valid;
   end
 
   assign reset = !reset_n_q;
+
+  // Register the immediate and scalar pins
+  // Only selects 5 to 7, DOT8 and VPERM read the immediate, and only select 4 the scalar. A new
+  // reader of either must be added to its load.
+  assign immediate_load = uop_valid && (uop_sel_a > 3'd4 || uop_sel_b > 3'd4 || uop_sel_c > 3'd4 ||
+                                        uop_op == 6'h09 || uop_op == 6'h1E);
+  assign scalar_load = uop_valid && (uop_sel_a == 3'd4 || uop_sel_b == 3'd4 || uop_sel_c == 3'd4);
+
+  vpu_clock_gate u_gate_immediate (
+    .clk_in      (clk),
+    .enable      (immediate_load),
+    .test_enable (scan_en_q),
+    .clk_out     (immediate_clk)
+  );
+
+  vpu_clock_gate u_gate_scalar (
+    .clk_in      (clk),
+    .enable      (scalar_load),
+    .test_enable (scan_en_q),
+    .clk_out     (scalar_clk)
+  );
+
+  always_ff @(posedge immediate_clk) begin
+    uop_imm_q <= uop_imm;
+  end
+
+  always_ff @(posedge scalar_clk) begin
+    uop_scalar_q <= uop_scalar;
+  end
 
   vpu_clock_gate u_gate_row (
     .clk_in      (clk),
@@ -209,11 +242,13 @@ module vpu_pair #(
     .unit_op         (unit_op),
     .unit_imm        (unit_imm),
     .unit_load       (unit_load),
+    .unit_pass       (unit_pass),
     .unit_seed       (unit_seed),
     .unit_keep       (unit_keep),
     .compare_load    (compare_load),
     .compare_mask    (compare_mask),
     .dot_first_load  (dot_first_load),
+    .dot_pass        (dot_pass),
     .dot_result_load (dot_result_load),
     .dot_keep        (dot_keep),
     .fma_valid       (fma_valid),
@@ -340,10 +375,12 @@ module vpu_pair #(
     .unit_op         (unit_op),
     .unit_imm        (unit_imm),
     .unit_load       (unit_load),
+    .unit_pass       (unit_pass),
     .unit_seed       (unit_seed),
     .unit_keep       (unit_keep[0]),
     .partner_b       (operand_b1),
     .dot_first_load  (dot_first_load),
+    .dot_pass        (dot_pass),
     .dot_result_load (dot_result_load),
     .dot_keep        (dot_keep[0]),
     .fma_valid       (fma_valid[0]),
@@ -376,10 +413,12 @@ module vpu_pair #(
     .unit_op         (unit_op),
     .unit_imm        (unit_imm),
     .unit_load       (unit_load),
+    .unit_pass       (unit_pass),
     .unit_seed       (unit_seed),
     .unit_keep       (unit_keep[1]),
     .partner_b       (operand_b0),
     .dot_first_load  (dot_first_load),
+    .dot_pass        (dot_pass),
     .dot_result_load (dot_result_load),
     .dot_keep        (dot_keep[1]),
     .fma_valid       (fma_valid[1]),

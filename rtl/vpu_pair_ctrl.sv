@@ -41,11 +41,13 @@ module vpu_pair_ctrl (
   output logic [5:0]  unit_op,
   output logic [7:0]  unit_imm,
   output logic        unit_load,
+  output logic        unit_pass,
   output logic        unit_seed,
   output logic [1:0]  unit_keep,
   output logic        compare_load,
   output logic [1:0]  compare_mask,
   output logic        dot_first_load,
+  output logic        dot_pass,
   output logic        dot_result_load,
   output logic [1:0]  dot_keep,
   output logic [1:0]  fma_valid,
@@ -108,6 +110,12 @@ module vpu_pair_ctrl (
   logic [6:0]  next_select_c1;
 
   logic        data_clk;
+  logic        fixed_load_a;
+  logic        fixed_load_b;
+  logic        fixed_load_c;
+  logic        fixed_clk_a;
+  logic        fixed_clk_b;
+  logic        fixed_clk_c;
   logic        s2_fma;
   logic        s2_psumf;
   logic        s2_psumi;
@@ -249,14 +257,49 @@ module vpu_pair_ctrl (
     s2_fmt <= uop_fmt;
     s2_imm <= uop_imm[7:0];
     s2_write <= {uop_wen, uop_thread, uop_rd, uop_mask};
-    fixed_a <= fixed_of(uop_sel_a, uop_imm, uop_scalar);
-    fixed_b <= force_one_b ? one : fixed_of(uop_sel_b, uop_imm, uop_scalar);
-    fixed_c <= force_zero_c ? minus_zero : fixed_of(uop_sel_c, uop_imm, uop_scalar);
     s2_select_b <= source_b;
     s2_select_a1 <= source_a;
     s2_select_a0 <= next_select_a0;
     s2_select_c0 <= next_select_c0;
     s2_select_c1 <= next_select_c1;
+  end
+
+  // Load a fixed value only when selected
+  assign fixed_load_a = uop_valid && source_a[4];
+  assign fixed_load_b = uop_valid && source_b[4];
+  assign fixed_load_c = uop_valid && source_c[4];
+
+  vpu_clock_gate u_gate_fixed_a (
+    .clk_in      (clk),
+    .enable      (fixed_load_a),
+    .test_enable (test_enable),
+    .clk_out     (fixed_clk_a)
+  );
+
+  vpu_clock_gate u_gate_fixed_b (
+    .clk_in      (clk),
+    .enable      (fixed_load_b),
+    .test_enable (test_enable),
+    .clk_out     (fixed_clk_b)
+  );
+
+  vpu_clock_gate u_gate_fixed_c (
+    .clk_in      (clk),
+    .enable      (fixed_load_c),
+    .test_enable (test_enable),
+    .clk_out     (fixed_clk_c)
+  );
+
+  always_ff @(posedge fixed_clk_a) begin
+    fixed_a <= fixed_of(uop_sel_a, uop_imm, uop_scalar);
+  end
+
+  always_ff @(posedge fixed_clk_b) begin
+    fixed_b <= force_one_b ? one : fixed_of(uop_sel_b, uop_imm, uop_scalar);
+  end
+
+  always_ff @(posedge fixed_clk_c) begin
+    fixed_c <= force_zero_c ? minus_zero : fixed_of(uop_sel_c, uop_imm, uop_scalar);
   end
 
   // Take the row slice only when it arrived
@@ -309,6 +352,11 @@ module vpu_pair_ctrl (
 
   assign unit_keep = ~s3_write[1:0];
   assign compare_mask = s3_write[1:0];
+
+  // Open the unit inputs a cycle before they load
+  // Test mode keeps them open, so that capture sees the unit logic.
+  assign unit_pass = unit_load || compare_load || test_enable;
+  assign dot_pass = dot_first_load || test_enable;
 
   // Track each micro-op to its write slot
   always_ff @(posedge clk) begin

@@ -3,9 +3,16 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/fma/sim
+out=${UNIT_OUT:-$root/build/fma/sim}
 vectors=$root/tests/cases/fma_vectors.hex
 mkdir -p "$out"
+sources=(
+  "$root/tests/unit/vpu_pair.vlt"
+  "$root/tb/models/ICGx2_ASAP7_75t_R.v"
+  "$root/rtl/vpu_clock_gate.sv"
+  "$root/rtl/vpu_fma_core.sv"
+  "$root/rtl/vpu_fma.sv"
+)
 
 echo "== reference model self-check"
 python3 "$root/tests/unit/fma_ref.py" --check 20000
@@ -15,11 +22,11 @@ python3 "$root/tests/unit/fma_ref.py" --out "$out/fma_vectors.hex"
 cmp "$out/fma_vectors.hex" "$vectors"
 
 echo "== RTL lint"
-verilator --lint-only -Wall --top-module vpu_fma "$root/rtl/vpu_fma.sv" "$root/rtl/vpu_fma_core.sv"
+verilator --lint-only -Wall --top-module vpu_fma "${sources[@]}"
 
 echo "== build"
 verilator --binary --timing -j 4 -Wall --timescale 1ns/1ps --top-module vpu_fma_tb -Mdir "$out/obj" \
-  "$root/rtl/vpu_fma.sv" "$root/rtl/vpu_fma_core.sv" "$root/tests/unit/vpu_fma_tb.sv" > "$out/build.log"
+  "${sources[@]}" "$root/tests/unit/vpu_fma_tb.sv" > "$out/build.log"
 
 echo "== run"
 "$out/obj/Vvpu_fma_tb" +vectors="$vectors" +verilator+error+limit+100

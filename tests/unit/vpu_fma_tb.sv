@@ -22,6 +22,7 @@ module vpu_fma_tb;
 
   vpu_fma dut (
     .clk         (clk),
+    .test_enable (1'b0),
     .in_valid    (in_valid),
     .in_bf16     (in_bf16),
     .in_neg_prod (in_neg_prod),

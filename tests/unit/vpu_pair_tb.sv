@@ -585,22 +585,52 @@ module vpu_pair_tb;
     register_loads[3] = fma || psum || op == OP_DOT8 || alu || is_seed(op);
   endfunction
 
+  // Bit 0 is the immediate pin register, bit 1 the scalar pin register
+  function automatic logic [1:0] pin_loads(input logic [5:0] op, input logic [2:0] select_a, input logic [2:0] select_b,
+                                           input logic [2:0] select_c);
+    pin_loads[0] = select_a > SCALAR || select_b > SCALAR || select_c > SCALAR || op == OP_DOT8 || op == OP_VPERM;
+    pin_loads[1] = select_a == SCALAR || select_b == SCALAR || select_c == SCALAR;
+  endfunction
+
+  // The constants of FADD, FSUB, PSUMF and FMUL load the fixed values of B and C
+  function automatic logic [2:0] fixed_loads(input logic [5:0] op, input logic [2:0] select_a, input logic [2:0] select_b,
+                                             input logic [2:0] select_c);
+    fixed_loads[0] = select_a[2];
+    fixed_loads[1] = select_b[2] || op == OP_FADD || op == OP_FSUB || op == OP_PSUMF;
+    fixed_loads[2] = select_c[2] || op == OP_FMUL;
+  endfunction
+
+  // A lane holds its addend through the FMA when it is predicated off, and both lanes for PSUMI
+  function automatic logic [1:0] held_loads(input logic [5:0] op, input logic [1:0] mask);
+    held_loads = depth_of(op) == 4 ? ~mask : {2{op == OP_PSUMI}};
+  endfunction
+
   // Watch the partition's front-end clocks and register-file reads
   // These clocks must rise exactly for the micro-ops that need them, so a register that loads
   // when it need not fails here even though no output changes.
-  localparam int GATES = 11;
+  localparam int GATES = 22;
 
   string            gate_names [GATES] = '{"row", "control data", "unit data", "lane 0 A", "lane 0 B",
                                           "lane 0 C", "lane 1 A", "lane 1 B", "lane 1 C", "lane 0 unit",
-                                          "lane 1 unit"};
+                                          "lane 1 unit", "immediate pin", "scalar pin", "fixed A", "fixed B",
+                                          "fixed C", "lane 0 held E1", "lane 1 held E1", "lane 0 held E2",
+                                          "lane 1 held E2", "lane 0 held E3", "lane 1 held E3"};
   logic [GATES-1:0] gate_clock;
   logic [GATES-1:0] expected_gates;
+  logic [GATES-1:0] gate_unsettled;
   logic [1:0]       front_next = '0;
   logic [6:0]       back_next = '0;
   logic [6:0]       back_pending = '0;
   logic [1:0]       unit_next = '0;
   logic [1:0]       unit_middle = '0;
   logic [1:0]       unit_pending = '0;
+  logic [1:0]       pins_now;
+  logic [2:0]       fixed_next = '0;
+  logic [1:0]       held_first = '0;
+  logic [1:0]       held_second = '0;
+  logic [1:0]       held_third = '0;
+  logic [1:0]       held_middle = '0;
+  logic [1:0]       held_pending = '0;
   logic             scan_before = 1'b0;
   logic [2:0]       reads_next = '0;
   logic [2:0]       expected_reads;
@@ -610,7 +640,10 @@ module vpu_pair_tb;
   int               gate_errors [GATES];
   int               read_errors [3];
 
-  assign gate_clock = {dut.u_lane1.unit_clk, dut.u_lane0.unit_clk, dut.u_lane1.c_clk, dut.u_lane1.b_clk, dut.u_lane1.a_clk, dut.u_lane0.c_clk,
+  assign gate_clock = {dut.u_lane1.u_fma.e3_held_clk, dut.u_lane0.u_fma.e3_held_clk, dut.u_lane1.u_fma.e2_held_clk,
+                       dut.u_lane0.u_fma.e2_held_clk, dut.u_lane1.u_fma.e1_held_clk, dut.u_lane0.u_fma.e1_held_clk,
+                       dut.u_ctrl.fixed_clk_c, dut.u_ctrl.fixed_clk_b, dut.u_ctrl.fixed_clk_a, dut.scalar_clk,
+                       dut.immediate_clk, dut.u_lane1.unit_clk, dut.u_lane0.unit_clk, dut.u_lane1.c_clk, dut.u_lane1.b_clk, dut.u_lane1.a_clk, dut.u_lane0.c_clk,
                        dut.u_lane0.b_clk, dut.u_lane0.a_clk, dut.u_ctrl.unit_data_clk, dut.u_ctrl.data_clk,
                        dut.row_clk};
 
@@ -621,15 +654,25 @@ module vpu_pair_tb;
   end
 
   // Work out what the micro-op on the pins needs
-  // The row and control data registers load one edge after the pin register, the unit data and
-  // operand registers two edges after it and the one-stage results three edges after it. Every
-  // gate is open while the scan enable is set.
+  // The immediate and scalar pin registers load at the edge that takes the micro-op, the row,
+  // control data and fixed value registers one edge after it, the unit data and operand
+  // registers two edges after it and the one-stage results three edges after it. The held
+  // addend of a lane moves through the FMA's first three stages at the next three edges.
+  // Every gate is open while the scan enable is set.
   always @(posedge clk) begin
     logic [3:0] loads;
     logic       valid;
     valid = uop_valid === 1'b1;
+    pins_now = valid ? pin_loads(uop_op, uop_sel_a, uop_sel_b, uop_sel_c) : 2'b00;
     expected_reads = reads_next;
-    expected_gates = {unit_next, back_next, front_next} | {GATES{scan_before}};
+    expected_gates = {held_third, held_second, held_first, fixed_next, pins_now, unit_next, back_next, front_next} |
+                     {GATES{scan_before}};
+    held_third = held_second;
+    held_second = held_first;
+    held_first = held_middle;
+    held_middle = held_pending & {2{rst_n === 1'b1}};
+    held_pending = valid && rst_n === 1'b1 ? held_loads(uop_op, uop_mask) : 2'b00;
+    fixed_next = valid ? fixed_loads(uop_op, uop_sel_a, uop_sel_b, uop_sel_c) : 3'b000;
     back_next = back_pending;
     unit_next = unit_middle;
     unit_middle = unit_pending & {2{rst_n === 1'b1}};
@@ -643,9 +686,16 @@ module vpu_pair_tb;
   end
 
   // Compare the rises and the read enables of the cycle with the micro-ops
+  // The FMA's own stage flags have no reset, so its second and third held stages are checked
+  // from the fourth and fifth edge.
+  assign gate_unsettled = {{2{clock_edges < 5}}, {2{clock_edges < 4}}, 18'b0};
+
   always @(negedge clk) begin
     if (clock_edges >= 3) begin
       for (int gate = 0; gate < GATES; gate++) begin
+        if (gate_unsettled[gate]) begin
+          continue;
+        end
         if ($isunknown(expected_gates[gate]) || gate_rises[gate] != int'(expected_gates[gate])) begin
           gate_errors[gate]++;
           if (gate_errors[gate] <= 5) begin
@@ -686,6 +736,99 @@ module vpu_pair_tb;
       $display("%s enable: %0d wrong cycles", port_names[2 * port], read_errors[port]);
       report(read_errors[port] == 0, {port_names[2 * port], " enabled only for a micro-op that reads it"},
              64'(read_errors[port]), 64'h0);
+    end
+  endtask
+
+  // Watch the isolated unit inputs
+  // The ALU, compare and seed inputs must stay at zero except in the cycle before a one-stage
+  // result or a compare loads, and DOT8's bytes except before its first stage loads. A pass
+  // that opens too often changes no output, so only this check can see it. Every pass is open
+  // while the scan enable is set.
+  logic [1:0]  pass_pending = '0;
+  logic [1:0]  pass_middle = '0;
+  logic [1:0]  pass_now = '0;
+  logic [95:0] unit_inputs [2];
+  logic [31:0] dot_bytes [2];
+  logic [31:0] dot_addend [2];
+  logic [31:0] lane_a [2];
+  logic [31:0] lane_b [2];
+  logic [31:0] lane_c [2];
+  int          pass_open [2];
+  int          pass_held [2];
+  int          pass_errors [2];
+  string       pass_names [2] = '{"unit inputs", "DOT8 bytes"};
+
+  assign unit_inputs[0] = {dut.u_lane0.u_alu.a, dut.u_lane0.u_alu.b, dut.u_lane0.u_seed.x};
+  assign unit_inputs[1] = {dut.u_lane1.u_alu.a, dut.u_lane1.u_alu.b, dut.u_lane1.u_seed.x};
+  assign dot_bytes[0] = {dut.u_lane0.u_dot8.a_low, dut.u_lane0.u_dot8.b_low, dut.u_lane0.u_dot8.a_high,
+                         dut.u_lane0.u_dot8.b_high};
+  assign dot_bytes[1] = {dut.u_lane1.u_dot8.a_low, dut.u_lane1.u_dot8.b_low, dut.u_lane1.u_dot8.a_high,
+                         dut.u_lane1.u_dot8.b_high};
+  assign lane_a = '{dut.u_lane0.operand_a, dut.u_lane1.operand_a};
+  assign lane_b = '{dut.u_lane0.operand_b, dut.u_lane1.operand_b};
+  assign lane_c = '{dut.u_lane0.operand_c, dut.u_lane1.operand_c};
+
+  // With one multiplier the first stage also adds C, which is held as well
+  if (INT8_MACS == 1) begin : g_one_mac
+    assign dot_addend = '{dut.u_lane0.u_dot8.g_one_mac.c_pass, dut.u_lane1.u_dot8.g_one_mac.c_pass};
+  end else begin : g_two_macs
+    assign dot_addend = lane_c;
+  end
+
+  function automatic logic [31:0] byte_pick(input logic [31:0] a, input logic [31:0] b, input logic high);
+    byte_pick = high ? {a[23:16], b[23:16], a[31:24], b[31:24]} : {a[7:0], b[7:0], a[15:8], b[15:8]};
+  endfunction
+
+  // Follow the one-stage and DOT8 micro-ops to the cycle before they load
+  always @(posedge clk) begin
+    logic valid;
+    valid = uop_valid === 1'b1 && rst_n === 1'b1;
+    pass_now = pass_middle;
+    pass_middle = pass_pending & {2{rst_n === 1'b1}};
+    pass_pending = {valid && uop_op == OP_DOT8, valid && (depth_of(uop_op) == 1 || is_compare(uop_op))};
+  end
+
+  // Compare the unit inputs with the operand registers in the middle of the cycle
+  always @(negedge clk) begin
+    logic [1:0]  open;
+    logic [95:0] unit_wanted;
+    logic [31:0] bytes_wanted;
+    logic [31:0] addend_wanted;
+    bit          right;
+    open = pass_now | {2{scan_before}};
+    if (clock_edges >= 3) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        unit_wanted = open[0] ? {lane_a[lane], lane_b[lane], lane_b[lane]} : '0;
+        right = unit_inputs[lane] === unit_wanted;
+        pass_errors[0] += right ? 0 : 1;
+        pass_open[0] += right && open[0] ? 1 : 0;
+        pass_held[0] += right && !open[0] ? 1 : 0;
+        if (!right && pass_errors[0] <= 5) begin
+          $display("  FAIL edge %0d lane %0d unit inputs %h, expected %h", clock_edges, lane, unit_inputs[lane],
+                   unit_wanted);
+        end
+        bytes_wanted = open[1] ? byte_pick(lane_a[lane], lane_b[lane], dut.u_ctrl.unit_imm[0]) : '0;
+        addend_wanted = open[1] || INT8_MACS == 2 ? lane_c[lane] : '0;
+        right = dot_bytes[lane] === bytes_wanted && dot_addend[lane] === addend_wanted;
+        pass_errors[1] += right ? 0 : 1;
+        pass_open[1] += right && open[1] ? 1 : 0;
+        pass_held[1] += right && !open[1] ? 1 : 0;
+        if (!right && pass_errors[1] <= 5) begin
+          $display("  FAIL edge %0d lane %0d DOT8 bytes %h and addend %h, expected %h and %h", clock_edges, lane,
+                   dot_bytes[lane], dot_addend[lane], bytes_wanted, addend_wanted);
+        end
+      end
+    end
+  end
+
+  task automatic report_passes();
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("%s: %0d open, %0d held, %0d wrong lane cycles", pass_names[kind], pass_open[kind], pass_held[kind],
+               pass_errors[kind]);
+      report(pass_errors[kind] == 0, {pass_names[kind], " open only before their unit loads"},
+             64'(pass_errors[kind]), 64'h0);
+      report(pass_open[kind] > 0, {pass_names[kind], " open cycles seen"}, 64'(pass_open[kind]), 64'h1);
+      report(pass_held[kind] > 0, {pass_names[kind], " held cycles seen"}, 64'(pass_held[kind]), 64'h1);
     end
   endtask
 
@@ -1446,6 +1589,8 @@ module vpu_pair_tb;
     report_port_clocks();
     group("gated clocks");
     report_gate_clocks();
+    group("unit isolation");
+    report_passes();
     group("");
     report(bypass_r > 0, "operands taken from R", 64'(bypass_r), 64'h1);
     report(bypass_wb > 0, "operands taken from WB", 64'(bypass_wb), 64'h1);
