@@ -149,19 +149,20 @@ module conure_vpu (
   logic [1:0]  q_pop;
 
   vpu_issue u_issue (
-    .clk        (clk_top),
-    .rst_n      (core_rst_n),
-    .iss_valid  (iss_valid),
-    .iss_ready  (iss_ready),
-    .iss_thread (iss_thread),
-    .iss_instr  (iss_instr),
-    .iss_scalar (iss_scalar),
-    .q_valid    (q_valid),
-    .q_instr0   (q_instr0),
-    .q_scalar0  (q_scalar0),
-    .q_instr1   (q_instr1),
-    .q_scalar1  (q_scalar1),
-    .q_pop      (q_pop)
+    .clk         (clk_top),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
+    .iss_valid   (iss_valid),
+    .iss_ready   (iss_ready),
+    .iss_thread  (iss_thread),
+    .iss_instr   (iss_instr),
+    .iss_scalar  (iss_scalar),
+    .q_valid     (q_valid),
+    .q_instr0    (q_instr0),
+    .q_scalar0   (q_scalar0),
+    .q_instr1    (q_instr1),
+    .q_scalar1   (q_scalar1),
+    .q_pop       (q_pop)
   );
 
   // Expand into micro-ops
@@ -218,6 +219,7 @@ module conure_vpu (
   vpu_sequencer u_seq (
     .clk              (clk_top),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_enable),
     .q_valid          (q_valid),
     .q_instr0         (q_instr0),
     .q_scalar0        (q_scalar0),
@@ -433,6 +435,7 @@ module conure_vpu (
   vpu_core_regs u_regs (
     .clk           (clk_top),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_enable),
     .req_valid     (reg_req_valid),
     .req_write     (reg_req_write),
     .req_reg       (reg_req_reg),

@@ -3,6 +3,7 @@
 module vpu_core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        req_valid,
   input  logic        req_write,
   input  logic [3:0]  req_reg,
@@ -66,15 +67,31 @@ module vpu_core_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_valid) begin
-      resp_err <= req_write ? !writable : !known;
-      resp_data <= req_write ? 32'h0 : read_value;
-    end
+  logic response_clk;
+
+  vpu_clock_gate u_response_gate (
+    .clk_in      (clk),
+    .enable      (req_valid),
+    .test_enable (test_enable),
+    .clk_out     (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    resp_err <= req_write ? !writable : !known;
+    resp_data <= req_write ? 32'h0 : read_value;
   end
 
   // Write CONTROL and SCRATCH
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  vpu_clock_gate u_write_gate (
+    .clk_in      (clk),
+    .enable      (!rst_n || write_ok),
+    .test_enable (test_enable),
+    .clk_out     (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       control <= 2'b11;
       scratch <= 32'h0;
@@ -101,13 +118,30 @@ module vpu_core_regs (
     if (!rst_n) begin
       fma_count <= 32'h0;
       cycle_count <= 32'h0;
-      cycle_snap <= 32'h0;
     end else begin
       fma_count <= fma_count + 32'(fma_issue);
       cycle_count <= cycle_count + 32'd1;
-      if (req_valid && !req_write && req_reg == REG_FMA_COUNT) begin
-        cycle_snap <= cycle_count;
-      end
+    end
+  end
+
+  // Take the cycle count with each FMA_COUNT read
+  logic snapshot;
+  logic snap_clk;
+
+  assign snapshot = req_valid && !req_write && req_reg == REG_FMA_COUNT;
+
+  vpu_clock_gate u_snap_gate (
+    .clk_in      (clk),
+    .enable      (!rst_n || snapshot),
+    .test_enable (test_enable),
+    .clk_out     (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    if (!rst_n) begin
+      cycle_snap <= 32'h0;
+    end else begin
+      cycle_snap <= cycle_count;
     end
   end
 

@@ -3,6 +3,7 @@
 module vpu_issue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        iss_valid,
   output logic        iss_ready,
   input  logic        iss_thread,
@@ -41,11 +42,18 @@ module vpu_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (iss_valid & iss_ready) begin
-      port_thread <= iss_thread;
-      port_word   <= {iss_scalar, iss_instr};
-    end
+  logic port_clk;
+
+  vpu_clock_gate u_port_gate (
+    .clk_in      (clk),
+    .enable      (iss_valid & iss_ready),
+    .test_enable (test_enable),
+    .clk_out     (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_thread <= iss_thread;
+    port_word   <= {iss_scalar, iss_instr};
   end
 
   for (genvar t = 0; t < 2; t++) begin : g_queue
@@ -54,10 +62,20 @@ module vpu_issue (
 
     // Write at the tail
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-      always_ff @(posedge clk) begin
-        if (push[t] & write_slot[t][e]) begin
-          entry[t][e] <= port_word;
-        end
+      logic [95:0] word;
+      logic        entry_clk;
+
+      assign entry[t][e] = word;
+
+      vpu_clock_gate u_entry_gate (
+        .clk_in      (clk),
+        .enable      (push[t] & write_slot[t][e]),
+        .test_enable (test_enable),
+        .clk_out     (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        word <= port_word;
       end
     end
 

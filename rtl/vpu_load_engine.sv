@@ -51,7 +51,19 @@ module vpu_load_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the command and request registers while a command is taken or a
+  // request may start. The tag count is left out of the enable, because it
+  // lies on the engine's slowest paths.
+  logic command_clk;
+
+  vpu_clock_gate u_command_gate (
+    .clk_in      (clk),
+    .enable      (tload_accept || (cmd_active && !fill_req_valid)),
+    .test_enable (test_enable),
+    .clk_out     (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (tload_accept) begin
       cmd_thread <= tload_thread;
       cmd_line <= tload_line;
@@ -106,7 +118,7 @@ module vpu_load_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clk) begin
     if (request_load) begin
       fill_req_addr <= cmd_line;
       fill_req_tag <= free_tag;
@@ -123,7 +135,7 @@ module vpu_load_engine (
   logic [5:0]  tag_row [16];
   logic [15:0] tag_thread;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clk) begin
     if (request_load) begin
       tag_row[free_tag] <= cmd_row[6:1];
       tag_thread[free_tag] <= cmd_thread;
@@ -141,9 +153,11 @@ module vpu_load_engine (
   logic [15:0]  fin_mask;
   logic         buffer_free;
 
+  // Load a beat only when it is taken. Every reader of fin_tag and fin_data
+  // also checks fin_valid.
   vpu_clock_gate u_fill_gate (
     .clk_in      (clk),
-    .enable      (fill_ready),
+    .enable      (fill_valid && fill_ready),
     .test_enable (test_enable),
     .clk_out     (fin_clk)
   );

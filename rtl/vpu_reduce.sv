@@ -116,7 +116,16 @@ module vpu_reduce (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic slot_clk;
+
+  vpu_clock_gate u_slot_gate (
+    .clk_in      (clk),
+    .enable      (res_issue_valid || partial_valid),
+    .test_enable (test_enable),
+    .clk_out     (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (res_issue_valid) begin
       slot_kind[write_slot] <= res_issue_kind;
       slot_thread[write_slot] <= res_issue_thread;
@@ -144,11 +153,18 @@ module vpu_reduce (
   assign queue_empty = queue_write == queue_read;
   assign advance = (!res_valid || res_ready) && !queue_empty;
 
-  always_ff @(posedge clk) begin
-    if (total_valid) begin
-      queue_data[queue_write[1:0]] <= result;
-      queue_thread[queue_write[1:0]] <= slot_thread[read_slot];
-    end
+  logic queue_clk;
+
+  vpu_clock_gate u_queue_gate (
+    .clk_in      (clk),
+    .enable      (total_valid),
+    .test_enable (test_enable),
+    .clk_out     (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_data[queue_write[1:0]] <= result;
+    queue_thread[queue_write[1:0]] <= slot_thread[read_slot];
   end
 
   // Pointers carry a wrap bit, so the queue is empty when they are equal
@@ -177,7 +193,18 @@ module vpu_reduce (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate on a waiting result rather than on advance, so that res_ready stays
+  // off the clock gate.
+  logic port_clk;
+
+  vpu_clock_gate u_port_gate (
+    .clk_in      (clk),
+    .enable      (!queue_empty),
+    .test_enable (test_enable),
+    .clk_out     (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (advance) begin
       res_thread <= queue_thread[queue_read[1:0]];
       res_data <= queue_data[queue_read[1:0]];

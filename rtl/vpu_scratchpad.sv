@@ -195,8 +195,27 @@ module vpu_scratchpad (
     assign bank_out[bank] = out_row;
   end
 
+  // Gate each bank's clock with its enable. The bank ignores an edge with
+  // ce_in low, and ce_in stays connected because the gates are open in shift.
+  logic bank0_clk;
+  logic bank1_clk;
+
+  vpu_clock_gate u_bank_gate0 (
+    .clk_in      (clk),
+    .enable      (bank_enable[0]),
+    .test_enable (test_enable),
+    .clk_out     (bank0_clk)
+  );
+
+  vpu_clock_gate u_bank_gate1 (
+    .clk_in      (clk),
+    .enable      (bank_enable[1]),
+    .test_enable (test_enable),
+    .clk_out     (bank1_clk)
+  );
+
   vpu_spad_ram u_bank0 (
-    .clk        (clk),
+    .clk        (bank0_clk),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .index      (bank_index[0]),
@@ -205,7 +224,7 @@ module vpu_scratchpad (
   );
 
   vpu_spad_ram u_bank1 (
-    .clk        (clk),
+    .clk        (bank1_clk),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .index      (bank_index[1]),

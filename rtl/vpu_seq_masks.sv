@@ -3,6 +3,7 @@
 module vpu_seq_masks (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic [1:0][7:0] pm,
   input  logic [1:0][7:0] ma,
   input  logic [1:0][7:0] mb,
@@ -14,6 +15,7 @@ module vpu_seq_masks (
   output logic [1:0]      ma_busy,
   output logic [1:0]      mb_busy,
   output logic [1:0]      md_busy,
+  input  logic [1:0]      write_pending,
   input  logic [1:0]      set_valid,
   input  logic [1:0][7:0] set_value,
   input  logic [1:0]      mark_valid,
@@ -91,27 +93,43 @@ module vpu_seq_masks (
 
   assign merge_value = (merge_old & ~merge_lanes) | (merge_bits & merge_lanes);
 
-  // Write the mask file
+  // Write the mask file. Each thread's gate opens while a mask instruction
+  // or a compare waits at its head, rather than at its issue, so that the
+  // issue decision stays off the clock gate.
   for (genvar t = 0; t < 2; t++) begin : g_write
+    logic [7:0][7:0] thread_mask;
+    logic [7:0]      thread_busy;
+    logic            mask_clk;
+
+    assign mask[t] = thread_mask;
+    assign busy[t] = thread_busy;
+
+    vpu_clock_gate u_mask_gate (
+      .clk_in      (clk),
+      .enable      (!rst_n | write_pending[t] | (merge_valid & (merge_thread == t[0]))),
+      .test_enable (test_enable),
+      .clk_out     (mask_clk)
+    );
+
     for (genvar m = 0; m < 8; m++) begin : g_mask
       logic merge_here;
 
       assign merge_here = merge_valid & (merge_thread == t[0]) & merge_md[m];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge mask_clk) begin
         if (!rst_n) begin
-          mask[t][m] <= 8'hFF;
-          busy[t][m] <= 1'b0;
+          thread_mask[m] <= 8'hFF;
+          thread_busy[m] <= 1'b0;
         end else begin
           if (set_valid[t] & md[t][m]) begin
-            mask[t][m] <= set_value[t];
+            thread_mask[m] <= set_value[t];
           end else if (merge_here) begin
-            mask[t][m] <= merge_value;
+            thread_mask[m] <= merge_value;
           end
           if (mark_valid[t] & md[t][m]) begin
-            busy[t][m] <= 1'b1;
+            thread_busy[m] <= 1'b1;
           end else if (merge_here) begin
-            busy[t][m] <= 1'b0;
+            thread_busy[m] <= 1'b0;
           end
         end
       end

@@ -3,6 +3,7 @@
 module vpu_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [1:0]  q_valid,
   input  logic [63:0] q_instr0,
   input  logic [31:0] q_scalar0,
@@ -215,35 +216,40 @@ module vpu_sequencer (
   logic [1:0]      mb_busy;
   logic [1:0]      md_busy;
 
+  logic [1:0]      mask_pending;
   logic [1:0]      set_valid;
   logic [1:0][7:0] mask_value;
   logic [1:0]      mark_valid;
   logic            issue_cmp;
   logic [7:0]      issue_md;
 
+  assign mask_pending = next_valid & (next_maskop | next_cmp);
+
   vpu_seq_masks u_masks (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .pm           (next_pm),
-    .ma           (next_ma),
-    .mb           (next_mb),
-    .md           (next_md),
-    .pm_value     (pm_value),
-    .ma_value     (ma_value),
-    .mb_value     (mb_value),
-    .pm_busy      (pm_busy),
-    .ma_busy      (ma_busy),
-    .mb_busy      (mb_busy),
-    .md_busy      (md_busy),
-    .set_valid    (set_valid),
-    .set_value    (mask_value),
-    .mark_valid   (mark_valid),
-    .issue_cmp    (issue_cmp),
-    .issue_thread (uop_thread),
-    .issue_md     (issue_md),
-    .issue_lanes  (uop_mask),
-    .cmp_valid    (cmp_valid),
-    .cmp_bits     (cmp_bits)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .pm            (next_pm),
+    .ma            (next_ma),
+    .mb            (next_mb),
+    .md            (next_md),
+    .pm_value      (pm_value),
+    .ma_value      (ma_value),
+    .mb_value      (mb_value),
+    .pm_busy       (pm_busy),
+    .ma_busy       (ma_busy),
+    .mb_busy       (mb_busy),
+    .md_busy       (md_busy),
+    .write_pending (mask_pending),
+    .set_valid     (set_valid),
+    .set_value     (mask_value),
+    .mark_valid    (mark_valid),
+    .issue_cmp     (issue_cmp),
+    .issue_thread  (uop_thread),
+    .issue_md      (issue_md),
+    .issue_lanes   (uop_mask),
+    .cmp_valid     (cmp_valid),
+    .cmp_bits      (cmp_bits)
   );
 
   // Reserve the scratchpad banks
@@ -551,7 +557,18 @@ module vpu_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate on a TLOAD or TSTORE waiting for issue rather than on its issue, so
+  // that the issue decision stays off the clock gate.
+  logic transfer_clk;
+
+  vpu_clock_gate u_transfer_gate (
+    .clk_in      (clk),
+    .enable      ((next_valid & (next_tload | next_tstore)) != 2'b00),
+    .test_enable (test_enable),
+    .clk_out     (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
     if (issued & next_tload[chosen]) begin
       tload_thread <= chosen;
       tload_line   <= next_scalar[chosen][25:0];

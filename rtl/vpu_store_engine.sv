@@ -45,7 +45,17 @@ module vpu_store_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the command and line registers only when a command or a line starts
+  logic command_clk;
+
+  vpu_clock_gate u_command_gate (
+    .clk_in      (clk),
+    .enable      (tstore_accept || line_start),
+    .test_enable (test_enable),
+    .clk_out     (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (tstore_accept) begin
       cmd_thread <= tstore_thread;
       cmd_line <= tstore_line;
@@ -81,7 +91,7 @@ module vpu_store_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clk) begin
     if (line_start) begin
       buf_line <= cmd_line;
       buf_thread <= cmd_thread;

@@ -144,10 +144,14 @@ module conure_vpu_smoke_tb;
   end
 
   task automatic issue(input logic [63:0] word, input logic [31:0] scalar);
+    issue_on(1'b0, word, scalar);
+  endtask
+
+  task automatic issue_on(input bit thread, input logic [63:0] word, input logic [31:0] scalar);
     int cycles;
     @(negedge clk);
     iss_valid = 1'b1;
-    iss_thread = 1'b0;
+    iss_thread = thread;
     iss_instr = word;
     iss_scalar = scalar;
     cycles = 0;
@@ -163,20 +167,56 @@ module conure_vpu_smoke_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  task automatic ring_access(input bit write, input logic [3:0] register, input logic [31:0] data,
+                             output logic [47:0] answer);
+    int cycles;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_frame = {8'h00, 1'b0, write, 1'b0, 1'b0, register, data};
+    do begin
+      @(posedge ring_clk);
+    end while (!ring_in_ready);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    cycles = 0;
+    while (!ring_out_valid && cycles < 100) begin
+      @(posedge ring_clk);
+      cycles++;
+    end
+    answer = ring_out_frame;
+    @(negedge ring_clk);
+  endtask
+
   // Watch the gated clocks of the top
   // A gated clock may rise only at a rising edge of clk, never at its falling edge, whatever its
   // enable does.
-  localparam int GATED = 15;
+  localparam int GATED = 39;
 
   string            gated_names [GATED] = '{"pair_clk0", "pair_clk1", "pair_clk2", "pair_clk3", "clk_top",
                                             "u_store even", "u_store odd", "u_store port", "u_spad store",
                                             "u_spad write data", "u_spad bank 0 out", "u_spad bank 1 out",
-                                            "u_load fill", "u_load buffer", "u_reduce tree"};
+                                            "u_load fill", "u_load buffer", "u_reduce tree",
+                                            "u_spad bank 0", "u_spad bank 1", "u_load command", "u_issue port",
+                                            "u_issue entry 0.0", "u_issue entry 0.1", "u_issue entry 0.2",
+                                            "u_issue entry 0.3", "u_issue entry 0.4", "u_issue entry 1.0",
+                                            "u_issue entry 1.1", "u_issue entry 1.2", "u_issue entry 1.3",
+                                            "u_issue entry 1.4", "u_reduce slot", "u_reduce queue", "u_reduce port",
+                                            "u_regs response", "u_regs write", "u_regs snap", "u_store command",
+                                            "u_seq transfer", "u_seq mask 0", "u_seq mask 1"};
   logic [GATED-1:0] gated_clock;
   int               gated_rises [GATED];
   int               stray_rises [GATED];
 
-  assign gated_clock = {dut.u_reduce.tree_clk, dut.u_load.buf_clk, dut.u_load.fin_clk,
+  assign gated_clock = {dut.u_seq.u_masks.g_write[1].mask_clk, dut.u_seq.u_masks.g_write[0].mask_clk,
+                        dut.u_seq.transfer_clk, dut.u_store.command_clk, dut.u_regs.snap_clk, dut.u_regs.write_clk,
+                        dut.u_regs.response_clk, dut.u_reduce.port_clk, dut.u_reduce.queue_clk, dut.u_reduce.slot_clk,
+                        dut.u_issue.g_queue[1].g_entry[4].entry_clk, dut.u_issue.g_queue[1].g_entry[3].entry_clk,
+                        dut.u_issue.g_queue[1].g_entry[2].entry_clk, dut.u_issue.g_queue[1].g_entry[1].entry_clk,
+                        dut.u_issue.g_queue[1].g_entry[0].entry_clk, dut.u_issue.g_queue[0].g_entry[4].entry_clk,
+                        dut.u_issue.g_queue[0].g_entry[3].entry_clk, dut.u_issue.g_queue[0].g_entry[2].entry_clk,
+                        dut.u_issue.g_queue[0].g_entry[1].entry_clk, dut.u_issue.g_queue[0].g_entry[0].entry_clk,
+                        dut.u_issue.port_clk, dut.u_load.command_clk, dut.u_spad.bank1_clk, dut.u_spad.bank0_clk,
+                        dut.u_reduce.tree_clk, dut.u_load.buf_clk, dut.u_load.fin_clk,
                         dut.u_spad.gen_bank[1].out_clk, dut.u_spad.gen_bank[0].out_clk, dut.u_spad.write_data_clk,
                         dut.u_spad.store_clk, dut.u_store.port_clk, dut.u_store.odd_clk, dut.u_store.even_clk,
                         dut.clk_top, dut.pair_clk3, dut.pair_clk2, dut.pair_clk1, dut.pair_clk0};
@@ -189,6 +229,77 @@ module conure_vpu_smoke_tb;
         stray_rises[index]++;
       end
     end
+  end
+
+  // Compare the clocks of the register groups with the loads they serve
+  // Each group may be clocked only at an edge of clk_top where one of its registers can load, and must be
+  // clocked at every such edge.
+  localparam int CHECKED = 10;
+  localparam int FIRST_CHECKED = 29;
+
+  string              checked_names [CHECKED] = '{"u_reduce slot", "u_reduce queue", "u_reduce port",
+                                                  "u_regs response", "u_regs write", "u_regs snap",
+                                                  "u_store command", "u_seq transfer", "u_seq mask 0",
+                                                  "u_seq mask 1"};
+  logic [CHECKED-1:0] checked_load;
+  bit [CHECKED-1:0]   checked_due;
+  bit                 top_edge = 1'b0;
+  int                 checked_seen [CHECKED];
+  int                 checked_loads [CHECKED];
+  int                 checked_wrong [CHECKED];
+  logic               register_write;
+  logic               count_read;
+
+  assign register_write = dut.u_regs.req_valid && dut.u_regs.req_write
+                        && (dut.u_regs.req_reg == 4'd1 || dut.u_regs.req_reg == 4'd4 || dut.u_regs.req_reg == 4'd5);
+  assign count_read = dut.u_regs.req_valid && !dut.u_regs.req_write && dut.u_regs.req_reg == 4'd3;
+
+  assign checked_load = {
+    !dut.core_rst_n || (dut.u_seq.next_valid[1] && (dut.u_seq.next_maskop[1] || dut.u_seq.next_cmp[1]))
+      || (dut.u_seq.u_masks.merge_valid && dut.u_seq.u_masks.merge_thread),
+    !dut.core_rst_n || (dut.u_seq.next_valid[0] && (dut.u_seq.next_maskop[0] || dut.u_seq.next_cmp[0]))
+      || (dut.u_seq.u_masks.merge_valid && !dut.u_seq.u_masks.merge_thread),
+    (dut.u_seq.next_valid & (dut.u_seq.next_tload | dut.u_seq.next_tstore)) != 2'b00,
+    (dut.tstore_valid && dut.tstore_ready) || dut.u_store.line_start,
+    !dut.core_rst_n || count_read,
+    !dut.core_rst_n || register_write,
+    dut.u_regs.req_valid,
+    dut.u_reduce.queue_write != dut.u_reduce.queue_read,
+    dut.u_reduce.stage_valid[16],
+    dut.res_issue_valid || dut.u_reduce.stage_valid[8]
+  };
+
+  // The enables are unknown until the core reset reaches the registers, so the check starts at the edge
+  // after the first one in reset.
+  bit core_reset_applied = 1'b0;
+  bit checking = 1'b0;
+
+  always @(posedge dut.clk_top) begin
+    checking = core_reset_applied;
+    core_reset_applied |= dut.core_rst_n === 1'b0;
+    checked_due = checked_load;
+    top_edge = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    for (int index = 0; index < CHECKED; index++) begin
+      int rises;
+      bit rose;
+      rises = gated_rises[FIRST_CHECKED + index] + stray_rises[FIRST_CHECKED + index];
+      rose = rises != checked_seen[index];
+      if (top_edge && checked_due[index]) begin
+        checked_loads[index]++;
+      end
+      if (checking && rose != (top_edge && checked_due[index])) begin
+        checked_wrong[index]++;
+        if (checked_wrong[index] <= 3) begin
+          $display("conure_vpu_smoke_tb: %s clocked %0b at %0t, expected %0b", checked_names[index], rose, $time,
+                   top_edge && checked_due[index]);
+        end
+      end
+      checked_seen[index] = rises;
+    end
+    top_edge = 1'b0;
   end
 
   // Watch the ring domain's clock
@@ -217,6 +328,12 @@ module conure_vpu_smoke_tb;
                gated_rises[index], stray_rises[index]);
       expect_true(stray_rises[index] == 0 && gated_rises[index] > 0,
                   $sformatf("%s rises with clk only", gated_names[index]));
+    end
+    for (int index = 0; index < CHECKED; index++) begin
+      $display("conure_vpu_smoke_tb: %s clocked for %0d loads, %0d wrong cycles", checked_names[index],
+               checked_loads[index], checked_wrong[index]);
+      expect_true(checked_wrong[index] == 0 && checked_loads[index] > 0,
+                  $sformatf("%s clocked exactly for its loads", checked_names[index]));
     end
     for (int mode = 0; mode < 2; mode++) begin
       $display("conure_vpu_smoke_tb: ring domain clock in %s mode: %0d checks, %0d wrong", mode_names[mode],
@@ -295,6 +412,30 @@ module conure_vpu_smoke_tb;
     expect_true(stored.exists(26'h300) && stored[26'h300][511:256] == line_data(26'h101)[255:0], "VST row in the stored line");
     expect_true(scan_out == 40'h0 && !scan_mark, "scan outputs quiet in functional mode");
     $display("conure_vpu_smoke_tb: stores done, %0d passed, %0d failed", passed, failed);
+
+    // Thread 1: MSET, MRD, a compare into the same mask, MRD again
+    issue_on(1'b1, instruction(6'h2C, 5'd2, 5'd0, 5'd0, 2'd0, 7'd0, 7'd0) | 64'h5A, 32'h0);
+    issue_on(1'b1, instruction(6'h2D, 5'd0, 5'd2, 5'd0, 2'd0, 7'd0, 7'd0), 32'h0);
+    issue_on(1'b1, instruction(6'h1C, 5'd3, 5'd0, 5'd0, 2'd3, 7'd0, 7'd0) | 64'h7, 32'h0);
+    issue_on(1'b1, instruction(6'h20, 5'd2, 5'd3, 5'd3, 2'd0, 7'd0, 7'd0), 32'h0);
+    issue_on(1'b1, instruction(6'h2D, 5'd0, 5'd2, 5'd0, 2'd0, 7'd0, 7'd0), 32'h0);
+    wait_cycles(100);
+    expect_true(results.size() == 5, $sformatf("%0d results after thread 1", results.size()));
+    if (results.size() == 5) begin
+      expect_true(results[3] == 32'h5A, $sformatf("MRD after MSET gave %h", results[3]));
+      expect_true(results[4] == 32'hFF, $sformatf("MRD after VCMPEQ gave %h", results[4]));
+    end
+    $display("conure_vpu_smoke_tb: masks done, %0d passed, %0d failed", passed, failed);
+
+    // Registers: SCRATCH written and read back, CYCLE_SNAP taken by an FMA_COUNT read
+    ring_access(1'b1, 4'd4, 32'hC0DE1234, answer);
+    expect_true(answer == {8'h00, 1'b1, 1'b1, 1'b0, 1'b0, 4'd4, 32'h0}, $sformatf("SCRATCH write answered %h", answer));
+    ring_access(1'b0, 4'd4, 32'h0, answer);
+    expect_true(answer[31:0] == 32'hC0DE1234 && !answer[37], $sformatf("SCRATCH read answered %h", answer));
+    ring_access(1'b0, 4'd3, 32'h0, answer);
+    ring_access(1'b0, 4'd6, 32'h0, answer);
+    expect_true(answer[31:0] != 32'h0 && !answer[37], $sformatf("CYCLE_SNAP read answered %h", answer));
+    $display("conure_vpu_smoke_tb: registers done, %0d passed, %0d failed", passed, failed);
 
     // Test mode: the top's domain is clocked once in five, marked by scan_mark
     @(negedge clk);

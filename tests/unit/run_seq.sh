@@ -4,8 +4,13 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-out="$root/build/seq"
+out=${SEQ_OUT:-$root/build/seq}
 mkdir -p "$out"
+
+# The cell model of the clock gate is a latch by design
+waivers="$out/icg_model.vlt"
+printf '`verilator_config\nlint_off -rule LATCH -file "*ICGx2_ASAP7_75t_R.v"\n' > "$waivers"
+gate=("$root/rtl/vpu_clock_gate.sv" "$root/tb/models/ICGx2_ASAP7_75t_R.v")
 
 rtl=(
   "$root/rtl/vpu_issue.sv"
@@ -17,16 +22,16 @@ rtl=(
 )
 
 echo "lint: vpu_sequencer"
-verilator --lint-only -Wall --top-module vpu_sequencer "${rtl[@]:1}"
+verilator --lint-only -Wall --top-module vpu_sequencer "$waivers" "${gate[@]}" "${rtl[@]:1}"
 echo "lint: vpu_issue"
-verilator --lint-only -Wall --top-module vpu_issue "$root/rtl/vpu_issue.sv"
+verilator --lint-only -Wall --top-module vpu_issue "$waivers" "${gate[@]}" "$root/rtl/vpu_issue.sv"
 
-echo "build: build/seq/obj"
+echo "build: $out/obj"
 verilator --binary --timing -j 4 --build-jobs 4 -O2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-WIDTH \
   --timescale 1ns/1ps --top-module vpu_seq_tb \
   -Mdir "$out/obj" -o vpu_seq_tb \
-  "${rtl[@]}" "$root/tests/unit/vpu_seq_tb.sv" > "$out/build.log" 2>&1 || {
+  "${gate[@]}" "${rtl[@]}" "$root/tests/unit/vpu_seq_tb.sv" > "$out/build.log" 2>&1 || {
     tail -40 "$out/build.log"
     exit 1
   }

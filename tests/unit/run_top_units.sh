@@ -33,7 +33,7 @@ else
 fi
 
 for module in vpu_scratchpad vpu_load_engine vpu_store_engine vpu_reduce vpu_ring_node vpu_core_regs \
-              vpu_phase_gen vpu_reset_ctrl vpu_fadd; do
+              vpu_issue vpu_phase_gen vpu_reset_ctrl vpu_fadd; do
   echo "lint: $module"
   if verilator --lint-only -Wall --top-module "$module" "$waivers" rtl/*.sv tb/models/*.v \
       > "$out/lint_$module.log" 2>&1; then
@@ -89,7 +89,8 @@ gate="rtl/vpu_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.v"
 run_test vpu_fadd rtl/vpu_fadd.sv
 run_test vpu_phase_gen rtl/vpu_phase_gen.sv rtl/vpu_sync.sv $gate
 run_test vpu_load_engine rtl/vpu_load_engine.sv $gate
-run_test vpu_ring_node rtl/vpu_ring_node.sv rtl/vpu_ring_cdc.sv rtl/vpu_core_regs.sv rtl/vpu_reset_ctrl.sv rtl/vpu_sync.sv
+run_test vpu_ring_node rtl/vpu_ring_node.sv rtl/vpu_ring_cdc.sv rtl/vpu_core_regs.sv rtl/vpu_reset_ctrl.sv rtl/vpu_sync.sv $gate
+run_test vpu_issue rtl/vpu_issue.sv $gate
 run_test vpu_reduce rtl/vpu_reduce.sv rtl/vpu_fadd.sv $gate
 run_test vpu_scratchpad rtl/vpu_scratchpad.sv rtl/vpu_spad_ram.sv rtl/fakeram7_64x256.sv rtl/vpu_store_engine.sv $gate
 

@@ -202,6 +202,65 @@ module vpu_load_engine_tb;
     end
   end
 
+  // Compare the gated clocks with the loads that need them
+  int fill_rises = 0;
+  int fill_seen = 0;
+  bit fill_due = 1'b0;
+  int fill_loads = 0;
+  int fill_wrong = 0;
+  int command_rises = 0;
+  int command_seen = 0;
+  bit command_due = 1'b0;
+  int command_loads = 0;
+  int command_wrong = 0;
+
+  always @(posedge dut.fin_clk) begin
+    fill_rises++;
+  end
+
+  always @(posedge dut.command_clk) begin
+    command_rises++;
+  end
+
+  // The enables are unknown before the first reset edge, so the check
+  // starts at the edge after it
+  bit reset_applied = 1'b0;
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    checking = reset_applied;
+    reset_applied |= !rst_n;
+    fill_due = fill_valid && fill_ready;
+    command_due = (tload_valid && tload_ready) || (dut.cmd_active && !fill_req_valid);
+  end
+
+  always @(negedge clk) begin
+    fill_loads += int'(fill_due);
+    if (checking && (fill_rises != fill_seen) != fill_due) begin
+      fill_wrong++;
+      if (fill_wrong <= 3) begin
+        $display("vpu_load_engine_tb: fill register clocked %0b at %0t, expected %0b", fill_rises != fill_seen, $time, fill_due);
+      end
+    end
+    fill_seen = fill_rises;
+    command_loads += int'(command_due);
+    if (checking && (command_rises != command_seen) != command_due) begin
+      command_wrong++;
+      if (command_wrong <= 3) begin
+        $display("vpu_load_engine_tb: command registers clocked %0b at %0t, expected %0b", command_rises != command_seen,
+                 $time, command_due);
+      end
+    end
+    command_seen = command_rises;
+  end
+
+  task automatic check_clocks();
+    $display("vpu_load_engine_tb: fill clock rose %0d times for %0d beats, %0d wrong; command clock %0d for %0d, %0d wrong",
+             fill_rises, fill_loads, fill_wrong, command_rises, command_loads, command_wrong);
+    expect_true(fill_wrong == 0 && fill_loads > 0, "fill register clocked exactly for accepted beats");
+    expect_true(command_wrong == 0 && command_loads > 0, "command registers clocked exactly while they can load");
+  endtask
+
   // A row write must be a half of a live line, in its own row, once
   task automatic check_write();
     logic [19:0] address;
@@ -372,6 +431,7 @@ module vpu_load_engine_tb;
     wait_done(2000, "loads after both resets");
     $display("vpu_load_engine_tb: both resets done, %0d passed, %0d failed", passed, failed);
 
+    check_clocks();
     $display("vpu_load_engine_tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -69,6 +69,7 @@ module vpu_ring_node_tb;
   vpu_core_regs u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (1'b0),
     .req_valid     (req_valid),
     .req_write     (req_write),
     .req_reg       (req_reg),

@@ -295,6 +295,59 @@ module vpu_scratchpad_tb;
     end
   end
 
+  // Compare each bank's clock with the accesses that need it
+  int bank_rises [2] = '{0, 0};
+  int bank_seen [2] = '{0, 0};
+  bit bank_due [2] = '{0, 0};
+  int bank_uses [2] = '{0, 0};
+  int bank_wrong [2] = '{0, 0};
+
+  always @(posedge dut.bank0_clk) begin
+    bank_rises[0]++;
+  end
+
+  always @(posedge dut.bank1_clk) begin
+    bank_rises[1]++;
+  end
+
+  // The enables are unknown before the first reset edge, so the check
+  // starts at the edge after it
+  bit reset_applied = 1'b0;
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    checking = reset_applied;
+    reset_applied |= !rst_n;
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_due[bank] = cmd_valid[bank] || (lwr_valid && lwr_grant && lwr_row[0] == 1'(bank))
+                     || (srd_valid && srd_grant && srd_row[0] == 1'(bank));
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_due[bank]) begin
+        bank_uses[bank]++;
+      end
+      if (checking && (bank_rises[bank] != bank_seen[bank]) != bank_due[bank]) begin
+        bank_wrong[bank]++;
+        if (bank_wrong[bank] <= 3) begin
+          $display("vpu_scratchpad_tb: bank %0d clocked %0b at %0t, expected %0b", bank,
+                   bank_rises[bank] != bank_seen[bank], $time, bank_due[bank]);
+        end
+      end
+      bank_seen[bank] = bank_rises[bank];
+    end
+  end
+
+  task automatic check_bank_clocks();
+    $display("vpu_scratchpad_tb: bank clocks rose %0d and %0d times for %0d and %0d accesses, %0d and %0d wrong cycles",
+             bank_rises[0], bank_rises[1], bank_uses[0], bank_uses[1], bank_wrong[0], bank_wrong[1]);
+    for (int bank = 0; bank < 2; bank++) begin
+      expect_true(bank_wrong[bank] == 0 && bank_uses[bank] > 0, $sformatf("bank %0d clocked exactly for its accesses", bank));
+    end
+  endtask
+
   // Stimulus
   task automatic store_lines(input int first_row, input int count);
     @(negedge clk);
@@ -381,6 +434,7 @@ module vpu_scratchpad_tb;
     low_rows = 64;
     $display("vpu_scratchpad_tb: merges against fills done, %0d merged, %0d passed, %0d failed", rmws, passed, failed);
 
+    check_bank_clocks();
     $display("vpu_scratchpad_tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end

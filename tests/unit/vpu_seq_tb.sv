@@ -71,24 +71,26 @@ module vpu_seq_tb;
   logic [1:0]  illegal;
 
   vpu_issue u_issue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .iss_valid  (iss_valid),
-    .iss_ready  (iss_ready),
-    .iss_thread (iss_thread),
-    .iss_instr  (iss_instr),
-    .iss_scalar (iss_scalar),
-    .q_valid    (q_valid),
-    .q_instr0   (q_instr0),
-    .q_scalar0  (q_scalar0),
-    .q_instr1   (q_instr1),
-    .q_scalar1  (q_scalar1),
-    .q_pop      (q_pop)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .iss_valid   (iss_valid),
+    .iss_ready   (iss_ready),
+    .iss_thread  (iss_thread),
+    .iss_instr   (iss_instr),
+    .iss_scalar  (iss_scalar),
+    .q_valid     (q_valid),
+    .q_instr0    (q_instr0),
+    .q_scalar0   (q_scalar0),
+    .q_instr1    (q_instr1),
+    .q_scalar1   (q_scalar1),
+    .q_pop       (q_pop)
   );
 
   vpu_sequencer u_seq (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .q_valid          (q_valid),
     .q_instr0         (q_instr0),
     .q_scalar0        (q_scalar0),
