@@ -9,6 +9,8 @@ mkdir -p "$out"
 cd "$out"
 
 sources=(
+  "$root/rtl/vpu_clock_gate.sv"
+  "$root/tb/models/ICGx2_ASAP7_75t_R.v"
   "$root/rtl/vpu_issue.sv"
   "$root/rtl/vpu_sequencer.sv"
   "$root/rtl/vpu_seq_decode.sv"

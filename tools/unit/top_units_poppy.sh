@@ -31,7 +31,8 @@ run_test() {
 run_test vpu_fadd "$rtl/vpu_fadd.sv"
 run_test vpu_phase_gen "$rtl/vpu_phase_gen.sv" "$rtl/vpu_sync.sv" $gate
 run_test vpu_load_engine "$rtl/vpu_load_engine.sv" $gate
-run_test vpu_ring_node "$rtl/vpu_ring_node.sv" "$rtl/vpu_ring_cdc.sv" "$rtl/vpu_core_regs.sv" "$rtl/vpu_reset_ctrl.sv" "$rtl/vpu_sync.sv"
+run_test vpu_ring_node "$rtl/vpu_ring_node.sv" "$rtl/vpu_ring_cdc.sv" "$rtl/vpu_core_regs.sv" "$rtl/vpu_reset_ctrl.sv" "$rtl/vpu_sync.sv" $gate
+run_test vpu_issue "$rtl/vpu_issue.sv" $gate
 run_test vpu_reduce "$rtl/vpu_reduce.sv" "$rtl/vpu_fadd.sv" $gate
 run_test vpu_scratchpad "$rtl/vpu_scratchpad.sv" "$rtl/vpu_spad_ram.sv" "$rtl/fakeram7_64x256.sv" "$rtl/vpu_store_engine.sv" $gate
 run_test conure_vpu_smoke "$rtl"/*.sv "$root"/tb/models/*.v
