@@ -52,6 +52,9 @@ proc unbuffered_ports {} {
 if {![info exists slew_margin]} {
     set slew_margin 0
 }
+if {[info exists eco_slew_margin]} {
+    set slew_margin $eco_slew_margin
+}
 if {![info exists eco_setup_margin]} {
     set eco_setup_margin 0
 }

@@ -7,5 +7,11 @@
 # clocks take latency from each, and hold repair padded the ring's scan
 # inputs with several times their miss.
 set eco_mode capture
+
+# Repair slew without the margin of the functional repair, which has
+# already met it at both corners. A margin here reran the repair of every
+# net at the fast corner alone, and its buffers on the banks' write data cost
+# about 40 ps of functional setup at the slow corner.
+set eco_slew_margin 0
 set eco_corners FF
 source flow/eco.tcl
