@@ -42,12 +42,15 @@ set top_routing_layer M7
 # strip. Over u_pair3 a second set lies halfway between them, and over every
 # partition in the band of its register files, which draw most of its
 # current. About 760 nets run from the west column along u_pair0 on M6, so
-# the west end keeps the sparser pattern below that band.
+# the west end keeps the sparser pattern below that band. Over u_pair3,
+# which lies at the east end and which no signal of the top crosses, a third
+# and a fourth set carry the end's current along the strip beside M8.
 set grid_script flow/conure_vpu_grid.tcl
 set m6_strap_width 0.288
 set m6_strap_pitch 5.12
 set m6_strap_offset 1.0
 set m6_dense_instances {u_pair3}
+set m6_end_instances {u_pair3}
 set m6_dense_band_bottom 54.0
 set m6_sparse_instances {u_pair1 u_pair2}
 set m6_power_share_max 30

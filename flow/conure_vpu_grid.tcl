@@ -16,6 +16,13 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_spacing 
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_spacing \
     -pitch $m6_strap_pitch -offset [expr {$m6_strap_offset + $m6_strap_pitch / 4}]
 
+if {[info exists m6_end_instances]} {
+    foreach fraction {0.125 0.375} {
+        add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_spacing \
+            -pitch $m6_strap_pitch -offset [expr {$m6_strap_offset + $m6_strap_pitch * $fraction}]
+    }
+}
+
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
 
 # M8 and M9 at the widest strap and the smallest spacing of the kit's rules

@@ -60,6 +60,35 @@ if {[info exists m6_dense_instances]} {
         }
         incr y $pitch
     }
+
+    # Take the third and fourth sets over the end partitions only, which no
+    # signal of the top crosses on M6
+    if {[info exists m6_end_instances]} {
+        set ends {}
+        foreach name $m6_end_instances {
+            set box [[$block findInst $name] getBBox]
+            lappend ends [list [$box xMin] [$box xMax]]
+        }
+        set ends [lsort -integer -index 0 $ends]
+        foreach fraction {0.125 0.375} {
+            set y [expr {round(($m6_strap_offset + $m6_strap_pitch * $fraction) * $dbu)}]
+            while {$y < [$die yMax]} {
+                foreach start [list $y [expr {$y + $pitch / 2}]] {
+                    set low [expr {$start - $clearance}]
+                    set high [expr {min([$die yMax], $start + $width + $clearance)}]
+                    set x [$die xMin]
+                    foreach range [concat $ends [list [list [$die xMax] [$die xMax]]]] {
+                        lassign $range x_min x_max
+                        if {$x_min > $x} {
+                            lappend keepouts [odb::dbObstruction_create $block $layer $x $low $x_min $high]
+                        }
+                        set x [expr {max($x, $x_max)}]
+                    }
+                }
+                incr y $pitch
+            }
+        }
+    }
 }
 
 # Build the level's grid
