@@ -64,6 +64,11 @@ set scan_enable_register {scan_enable$*}
 set scan_excluded [list $scan_enable_register {scan_mark$*} {u_phase_gen.*}]
 set sync_first_stage {*.stage\[0\]*}
 set scan_output_gate test_mode
+# Group each 25 um stretch of a chain by clock net. In location order the
+# chains stepped between the top's many gated clocks (issue queue entries,
+# store and load buffers, bank output rows) at almost every flop, and hold
+# repair padded each such step.
+set scan_group_window 25.0
 
 # Global placement
 set place_density 0.60

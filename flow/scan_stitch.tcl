@@ -18,6 +18,44 @@ foreach inst [$block getInsts] {
 set count [llength $flops]
 puts "scan_stitch: $count scan flops into $scan_chains chains"
 
+# Order the flops of each stretch of a pass by the net on their clock pin,
+# keeping the order of the pass within each net, so that a chain crosses
+# from one gated clock to another at most once a stretch for each gate. A
+# step between two flops of different gates is a short path between two
+# subtrees whose latencies differ, which hold repair pads.
+proc group_by_clock {pass window} {
+    set window [expr {round($window * $::dbu)}]
+    set result {}
+    set stretch {}
+    set start ""
+    foreach entry $pass {
+        set x [lindex $entry 1]
+        if {$start ne "" && abs($x - $start) >= $window} {
+            lappend result {*}[clock_order $stretch]
+            set stretch {}
+            set start ""
+        }
+        if {$start eq ""} {
+            set start $x
+        }
+        lappend stretch $entry
+    }
+    lappend result {*}[clock_order $stretch]
+    return $result
+}
+
+proc clock_order {stretch} {
+    set keyed {}
+    set index 0
+    foreach entry $stretch {
+        set net [[[lindex $entry 0] findITerm CLK] getNet]
+        set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        lappend keyed [list $name $index $entry]
+        incr index
+    }
+    return [lmap item [lsort -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
 # Cut the die into one horizontal band per chain with equal counts.
 # Each band is walked in two passes, away from the scan ports and back,
 # so that a chain starts and ends near its ports.
@@ -34,6 +72,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set outward [lreverse $outward]
     } else {
         set inward [lreverse $inward]
+    }
+    if {[info exists scan_group_window]} {
+        set outward [group_by_clock $outward $scan_group_window]
+        set inward [group_by_clock $inward $scan_group_window]
     }
     set order [lmap entry [concat $outward $inward] {lindex $entry 0}]
 
