@@ -137,3 +137,40 @@ need not, and the partition unit test now fails on each.
 
 The write-back clocks and the clocks of the FMA and DOT8 pipelines are not
 compared with the micro-ops.
+
+Clock-gate enables and operand isolation
+----------------------------------------
+
+The gates and isolation ANDs added for power recovery change no output when
+they open too often, and most of them change none when they open too
+seldom in a run that does not exercise their case. ``tests/mutants/run_mutants.sh``
+applies each mutant of ``tests/mutants/mutants.txt`` to a copy of the
+checkout, runs its tests from the cheapest up (partition unit test, FMA unit
+test, the top's unit and smoke tests, the top-level testbench) and compares
+each outcome with the one the list expects. A mutant that does not apply,
+or does not compile, counts as a difference. Each mutant opens a gate for
+good, shuts it, or drops or swaps one term of its enable.
+
+Run on the RTL of release 1.1, all 36 mutants were killed, each by the first
+test in its list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Gates
+     - Mutants
+     - Killed by
+   * - Partition: immediate and scalar pin registers, fixed values, unit
+       and DOT8 isolation
+     - 13
+     - Partition unit test (gated clocks against the micro-ops, isolated
+       inputs in every cycle)
+   * - Partition: FMA held addend, three stages
+     - 3
+     - Partition unit test
+   * - Top: fill beat, load and store commands, issue port and entries,
+       reduction slots, queue and port, core registers, mask files,
+       transfer registers, banks
+     - 20
+     - Smoke test, scratchpad, load engine and issue-queue unit tests
