@@ -429,6 +429,26 @@ flat-ir-bad: flat-ir-dumps
 	elif [ $$status -eq 0 ]; then echo "flat_ir: the bad-input run passed, so the check cannot fail"; exit 1; \
 	else echo "flat_ir: the bad-input run did not finish"; exit 1; fi
 
+# Power of each level's sign-off run broken down by kind and by unit, with
+# each macro clock pin's share from the run's activity and the transition
+# energy of the macro's view (1.345 pJ on every clock pin of the register
+# file and the scratchpad bank). Reads the runs under SIGNOFF_RUNS.
+SIGNOFF_RUNS ?= build/signoff
+POWER_BREAKDOWN := $(VERIFY)/power_breakdown
+CLOCK_ENERGY := --clock-energy fakeregfile_64x64:rclk=1.345 --clock-energy fakeregfile_64x64:wclk=1.345 \
+	--clock-energy fakeram7_64x256:clk=1.345
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_BREAKDOWN)
+	@for run in vpu_pair vpu_pair_shift conure_vpu conure_vpu_shift; do \
+		level=$${run%_shift}; \
+		python3 scripts/power_breakdown.py --title $$run --instances $(SIGNOFF_RUNS)/$$run/power/instances.tsv \
+			--netlist $(SIGNOFF_RUNS)/$$run/layout/final.v --activity $(SIGNOFF_RUNS)/$$run/activity/activity.tcl \
+			$$(for file in $$(echo "source flow/$$level.cfg.tcl; source flow/libs.tcl; puts [join [lef_files]]" | tclsh); \
+				do echo --lef $$file; done) $(CLOCK_ENERGY) > $(POWER_BREAKDOWN)/$$run.txt || exit 1; \
+		head -1 $(POWER_BREAKDOWN)/$$run.txt; \
+	done
+
 # Clock edges of each partition in the shift workload's window, from the
 # testbench's shift test with a probe bound into the top
 shift-rate:
