@@ -47,6 +47,8 @@ def arguments():
     parser.add_argument("--case", action="append", choices=sorted(CASES), help="case to solve (default: all)")
     parser.add_argument("--cut", action="append", default=[], metavar="LAYER:X1,Y1,X2,Y2",
                         help="remove the shapes and vias of a layer inside a box in um (repeatable)")
+    parser.add_argument("--set-power", action="append", default=[], metavar="GLOB=WATTS",
+                        help="set the power of the matching instances of every partition (repeatable)")
     parser.add_argument("--extra-power", action="append", default=[], metavar="GLOB=WATTS",
                         help="add power to the matching instances of every partition (repeatable)")
     parser.add_argument("--macro-entry", choices=("landings", "tied"), default="landings",
@@ -210,11 +212,11 @@ def parse_cut(text):
     return match.group(1), (min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3]))
 
 
-def parse_extra(text):
+def parse_extra(text, option="--extra-power"):
     match = re.fullmatch(r"([^=]+)=([\d.eE+-]+)", text)
     if not match:
-        raise Failure(f"--extra-power {text}: not GLOB=WATTS")
-    return match.group(1), float(match.group(2))
+        raise Failure(f"{option} {text}: not GLOB=WATTS")
+    return match.group(1), float(match.group(2)), option
 
 
 # Network
@@ -613,12 +615,15 @@ def check_names(watts, names, skip, run):
 
 def partition_watts(run, extra):
     watts = dict(run["watts"])
-    for pattern, added in extra:
+    for pattern, value, option in extra:
         matched = [name for name in watts if fnmatch.fnmatchcase(name, pattern)]
         if not matched:
-            raise Failure(f"--extra-power {pattern}: no instance of the partition matches")
+            raise Failure(f"{option} {pattern}: no instance of the partition matches")
         for name in matched:
-            watts[name] += added
+            if option == "--set-power":
+                watts[name] = value
+            else:
+                watts[name] += value
     return watts
 
 
@@ -848,11 +853,13 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     log = Log(os.path.join(args.out, "summary.log"))
     cases = args.case or list(CASES)
-    results = {"cases": {}, "calibration": {}, "cuts": args.cut, "extra_power": args.extra_power}
+    results = {"cases": {}, "calibration": {}, "cuts": args.cut, "extra_power": args.extra_power,
+               "set_power": args.set_power}
     status = 0
     try:
         cuts = [parse_cut(text) for text in args.cut]
-        extra = [parse_extra(text) for text in args.extra_power]
+        extra = [parse_extra(text, "--set-power") for text in args.set_power]
+        extra += [parse_extra(text) for text in args.extra_power]
         top = read_dump(args.top_dump)
         part = read_dump(args.partition_dump)
         log(f"read {args.top_dump} ({len(top['inst'])} instances) and {args.partition_dump} ({len(part['inst'])})")
@@ -864,8 +871,9 @@ def main():
                     and os.path.getmtime(source) > os.path.getmtime(exported):
                 log(f"warning: {source} is newer than the layout of sign-off run {level}; "
                     f"the runs and the layout may disagree")
-        for pattern, added in extra:
-            log(f"extra power: {added * 1e3:.4f} mW on every partition instance matching {pattern}")
+        for pattern, value, option in extra:
+            kind = "power set to" if option == "--set-power" else "extra power:"
+            log(f"{kind} {value * 1e3:.4f} mW on every partition instance matching {pattern}")
         for layer, box in cuts:
             log(f"cut: {layer} inside ({box[0] / 1000}, {box[1] / 1000}) to ({box[2] / 1000}, {box[3] / 1000}) um")
 
