@@ -9,12 +9,27 @@ if {![info exists eco_mode]} {
     set eco_mode $flow_mode
     set eco_corners $repair_corners
 }
+
+# Repair the scan enable's tree at the slow corner as well, where a level
+# sets its budget
+if {$eco_mode eq "capture" && [info exists scan_enable_budget] && "SS" ni $eco_corners} {
+    set eco_corners [linsert $eco_corners 0 SS]
+}
 read_corner_libraries $eco_corners
 read_db $::env(STAGE_IN)
 puts "$stage: repairing in $eco_mode mode at [join $eco_corners {, }]"
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$eco_mode.sdc
 set_propagated_clock [all_clocks]
+
+# Hold the scan enable's paths to the budget
+# A partition's timing view takes its minimum period from its longest
+# register path in capture, which is the scan enable's fan-out, and sign-off
+# holds that period to the functional one at the top. Capture alone times
+# these paths, at the test period.
+if {$eco_mode eq "capture" && [info exists scan_enable_budget]} {
+    set_max_delay $scan_enable_budget -from [get_cells $scan_enable_register]
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set report [file rootname $::env(STAGE_OUT)]

@@ -51,6 +51,10 @@ set scan_first_port 0
 set scan_port_side right
 set scan_enable_register {scan_en_q$*}
 set scan_excluded [list $scan_enable_register]
+# The scan enable reaches every scan flop, clock gate and register-file port
+# enable. Its tree must fit the functional period, so that the timing view's
+# minimum period does (1,405 ps at SS with a tree built for the test period).
+set scan_enable_budget 1000
 set sync_first_stage {*.stage\[0\]*}
 set scan_output_gate ""
 
