@@ -373,7 +373,7 @@ signoff: handoff
 	wait $$func || status=1; wait $$shift || status=1; wait $$single; \
 	tail -1 build/signoff/conure_vpu.log build/signoff/conure_vpu_shift.log build/signoff/conure_vpu_single.log; \
 	python3 scripts/listed_misses.py build/signoff/conure_vpu_single/report.json || status=1; \
-	$(SUBMAKE) -k -j 3 scan-sim xsim flat-timing flat-ir targets handoff-reports || status=1; \
+	$(SUBMAKE) -k -j 3 scan-sim xsim flat-timing flat-ir flat-ir-single targets handoff-reports || status=1; \
 	exit $$status
 .PHONY: signoff
 
@@ -409,7 +409,7 @@ FLAT_IR_INPUT ?= finish
 FLAT_IR_OPTIONS ?=
 flat_ir_layout = $(if $(filter signoff,$(FLAT_IR_INPUT)),build/signoff/$(1)/layout/final.def,$(FLOW)/$(1)/finish.odb)
 FLAT_IR_SOLVE = OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 scripts/flat_ir.py
-.PHONY: flat-ir flat-ir-bad flat-ir-dumps
+.PHONY: flat-ir flat-ir-single flat-ir-bad flat-ir-dumps
 flat-ir-dumps: THREADS := 4
 flat-ir-dumps:
 	@mkdir -p $(FLAT_IR)
@@ -422,6 +422,12 @@ flat-ir-dumps:
 	done
 flat-ir: flat-ir-dumps
 	@$(FLAT_IR_SOLVE) --out $(FLAT_IR) $(FLAT_IR_OPTIONS)
+# The single bump row with each register file at the specification's 1.5 mW,
+# which sign-off cannot set (it counts each register file at its view's
+# power). This case decides the exit status.
+flat-ir-single: flat-ir-dumps
+	@$(FLAT_IR_SOLVE) --case single --decide single --set-power 'u_rf_*.u_mem=0.0015' --no-calibration \
+		--out $(FLAT_IR)/single_spec
 flat-ir-bad: flat-ir-dumps
 	@$(FLAT_IR_SOLVE) --case func --no-calibration --cut V5:20.034,0,90.504,83.97 --out $(FLAT_IR)/bad; \
 	status=$$?; \

@@ -54,6 +54,8 @@ def arguments():
     parser.add_argument("--macro-entry", choices=("landings", "tied"), default="landings",
                         help="where a macro's current enters: evenly over the vias on its pins, or at one node "
                              "tied to the centre of each pin shape as in sign-off")
+    parser.add_argument("--decide", action="append", default=[], choices=sorted(CASES),
+                        help="let a reported-only case decide the exit status too (repeatable)")
     parser.add_argument("--no-calibration", action="store_true", help="skip the solves of each level alone")
     parser.add_argument("--out", default="build/verify/flat_ir", help="folder of the summary and results")
     return parser.parse_args()
@@ -856,6 +858,7 @@ def main():
     results = {"cases": {}, "calibration": {}, "cuts": args.cut, "extra_power": args.extra_power,
                "set_power": args.set_power}
     status = 0
+    deciding_cases = set(DECIDING) | set(args.decide)
     try:
         cuts = [parse_cut(text) for text in args.cut]
         extra = [parse_extra(text, "--set-power") for text in args.set_power]
@@ -937,7 +940,7 @@ def main():
             reason = f"worst {worst:.3f} % of {SUPPLY} V against {BUDGET_PCT} %"
             if floating:
                 reason += f", {floating} floating shapes"
-            note = "" if case in DECIDING else " (single bump row: reported only, the exit status does not depend on it)"
+            note = "" if case in deciding_cases else " (single bump row: reported only, the exit status does not depend on it)"
             log(f"{case}: {'PASS' if passed else 'FAIL'}, {reason}{note}")
             results["cases"][case] = {"pass": passed, "rails": figures,
                                       "signoff": {"top": reports[0], "partition": reports[1]}}
@@ -971,7 +974,7 @@ def main():
                                         "top": lumped, "top_signoff_pct": signed_top}
                 results["calibration"][case] = calibration
 
-        deciding = [case for case in cases if case in DECIDING]
+        deciding = [case for case in cases if case in deciding_cases]
         if any(not verdicts[case] for case in deciding):
             status = 1
         log(f"{'FAIL' if status else 'PASS'}: " + ", ".join(
