@@ -10,7 +10,7 @@ RTL := $(wildcard rtl/*.sv)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # Stages after synthesis, each reading the database of the one before it
-STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route eco eco_test finish
+STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route eco eco_test eco_final finish
 previous_floorplan := synth.v
 previous_power_grid := floorplan.odb
 previous_scan_swap := power_grid.odb
@@ -21,8 +21,9 @@ previous_cts := place.odb
 previous_route := cts.odb
 previous_eco := route.odb
 previous_eco_test := eco.odb
-previous_finish := eco_test.odb
-TIMED_STAGES := cts route eco eco_test finish
+previous_eco_final := eco_test.odb
+previous_finish := eco_final.odb
+TIMED_STAGES := cts route eco eco_test eco_final finish
 
 .PHONY: all synth place cts route gds views handoff images reports ci ci-flow ci-top-flow ci-equivalence ci-top-synth check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
@@ -38,7 +39,7 @@ FORCE:
 # Inputs of every stage of a level, and the scripts of one stage
 level_inputs = flow/$(1).cfg.tcl flow/libs.tcl flow/setup.tcl $(wildcard constraints/$(1)_*.sdc)
 stage_scripts = flow/$(2).tcl $(wildcard flow/$(1)_$(2).tcl) $(if $(filter power_grid,$(2)),flow/$(1)_grid.tcl) \
-	$(if $(filter $(TIMED_STAGES),$(2)),flow/report.tcl) $(if $(filter eco_test,$(2)),flow/eco.tcl)
+	$(if $(filter $(TIMED_STAGES),$(2)),flow/report.tcl) $(if $(filter eco_test eco_final,$(2)),flow/eco.tcl)
 
 # Files of a level that the GDS merge reads, listed by the flow's settings.
 # The merge needs a Python with KLayout's module.
@@ -126,7 +127,7 @@ runs/$(1)_place.png: $(FLOW)/$(1)/place.def flow/image.tcl flow/$(1).cfg.tcl
 $(1)-synth: $(FLOW)/$(1)/synth.v
 $(1)-place: $(FLOW)/$(1)/place.odb
 $(1)-cts: $(FLOW)/$(1)/cts.odb
-$(1)-route: $(FLOW)/$(1)/eco_test.odb
+$(1)-route: $(FLOW)/$(1)/eco_final.odb
 $(1)-gds: $(FLOW)/$(1)/$(1).gds
 $(1)-check: $(foreach mode,$(MODES),$(FLOW)/$(1)/check_$(mode).json) $(FLOW)/$(1)/check_floorplan.log
 .PHONY: $(1)-synth $(1)-place $(1)-check $(1)-cts $(1)-route $(1)-gds

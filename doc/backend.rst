@@ -54,7 +54,14 @@ it and saves its own, so you can rerun any stage and look at any step.
    * - ``eco_test``
      - ``flow/eco_test.tcl``
      - The same repair in ``capture`` at FF, which times the shift and
-       capture paths between the phases (``eco_test.odb``)
+       capture paths between the phases (``eco_test.odb``); in the
+       partition also at SS, where the scan enable's tree is held to
+       1,000 ps so that the timing view's minimum period fits the
+       functional period
+   * - ``eco_final``
+     - ``flow/eco_final.tcl``
+     - One more functional repair at SS and FF, for the slew limits that
+       the test-mode hold buffers can break at SS (``eco_final.odb``)
    * - ``finish``
      - ``flow/finish.tcl``
      - Fillers, a check of the wiring, the final DEF, the netlist with the
@@ -84,7 +91,7 @@ Settings of every stage are in ``flow/LEVEL.cfg.tcl``. A change there, in
    * - ``make cts``
      - Clock trees of both levels
    * - ``make route``
-     - Both levels routed and repaired (``eco_test.odb``)
+     - Both levels routed and repaired (``eco_final.odb``)
    * - ``make views``
      - The partition's LEF abstract and its Liberty views at SS, TT and FF
    * - ``make gds``
