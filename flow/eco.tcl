@@ -60,6 +60,45 @@ proc unbuffered_ports {} {
     return $ports
 }
 
+# Buffer the nets that a block's output drives past a slew limit
+# repair_design leaves such a net as it is, and at the top one partition's
+# scan output drove 76 um of wire to the next buffer (337 ps at SS against
+# 320). The new buffer goes next to the block's pin.
+proc buffer_block_outputs {tag} {
+    global port_buffer
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set index 0
+    set done {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {![llength $pin]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [[[ord::get_db_block] findNet [get_full_name $net]] getFirstOutput]
+        if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+            continue
+        }
+        set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        if {$source in $done} {
+            continue
+        }
+        lappend done $source
+        lassign [$driver getAvgXY] found x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        puts "buffer_block_outputs: buffering [get_full_name $net] at $source"
+        insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name block_drive_${tag}_$index -net_name block_driven_${tag}_$index
+        incr index
+    }
+}
+
 # Repair in rounds until no corner misses setup by the set margin or falls under half the
 # hold margin, no slew limit is broken and every input port has a buffer.
 # Hold is kept at a margin, because the routed wires eat into it and the
@@ -110,6 +149,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     if {$slews || [llength $ports]} {
         repair_design -slew_margin $slew_margin
+        buffer_block_outputs $stage$round
     }
     if {$setup_missed} {
         repair_timing -setup -setup_margin [expr {max($setup_margin, $eco_setup_margin)}]
