@@ -103,6 +103,10 @@ set eco_setup_margin 60
 # many buffers that detailed routing no longer converged, so slew is repaired
 # 10% under the limit there.
 set slew_margin 10
+# The final ECO round runs in capture at SS, where the scan enable's tree is
+# timed. Sign-off read 0.354 ns at SS on one of its nets, 155 um of wire from
+# a BUFx2 that the functional mode never times.
+set final_eco_corners SS
 set route_retries 2
 set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
