@@ -7,6 +7,7 @@
 # level names final_eco_corners, it runs in capture mode at those corners,
 # because the functional mode holds the scan enable's nets constant and so
 # gives them no slew.
+source flow/$::env(LEVEL).cfg.tcl
 if {[info exists final_eco_corners]} {
     set eco_mode capture
     set eco_corners $final_eco_corners
