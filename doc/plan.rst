@@ -460,6 +460,78 @@ is above the 1.5 mW estimate, and each scratchpad bank counts its view's
 Each register-file port has its own clock gate behind the wrapper, enabled
 by the port's enable, so an idle port takes no clock edge.
 
+Clock gating and operand isolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the functional peak the workload fixes most of a partition's power: each
+partition writes all three register-file copies every cycle and reads copies
+A and C, while operand B streams from the scratchpad, and every lane runs
+the FMA. What the workload does not need is cut at its cause. Every register
+group that loads only on a condition has a clock gate of its own, enabled by
+that condition, and every unit that an FMA stream leaves idle sees constant
+inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers or inputs
+     - Gate enable or isolation
+   * - Partition: immediate pin register
+     - the micro-op on the pins selects an immediate (select 5 to 7) for A, B
+       or C, or is DOT8 or VPERM, the only units that read the immediate
+   * - Partition: scalar pin register
+     - the micro-op selects the scalar (select 4) for A, B or C
+   * - Partition: fixed values of A, B and C
+     - the operand's source is a fixed value, counting the constant B of
+       FADD, FSUB and PSUMF (one) and the constant C of FMUL (minus zero)
+   * - Lane: FMA's held addend, each of three stages
+     - the stage holds a micro-op whose lane is predicated off
+   * - Lane: ALU, compare and seed-ROM inputs
+     - AND with ``unit_pass``: the one-stage result or the compare bits load
+       at the next edge, or ``test_enable``
+   * - Lane: DOT8's selected bytes, and with one multiplier its addend
+     - AND with ``dot_pass``: the first DOT8 stage loads at the next edge, or
+       ``test_enable``
+   * - Top: each scratchpad bank's clock
+     - the bank's enable (the bank ignores an edge with its enable low)
+   * - Top: load engine's fill beat
+     - ``fill_valid`` and ``fill_ready``, in place of ``fill_ready`` alone
+   * - Top: load and store engines' command and line registers
+     - a command is taken, or a request or line may start
+   * - Top: issue queue's port register and each of its ten entries
+     - the port takes a word; the entry is the tail of a push
+   * - Top: reduction slots, result queue and result port
+     - a result is issued or a partial sum returns; a total is ready; the
+       queue is not empty
+   * - Top: core registers' response, CONTROL and SCRATCH, cycle snapshot
+     - a request; a write that is allowed, or reset; an FMA_COUNT read, or
+       reset
+   * - Top: sequencer's transfer registers and each thread's mask file
+     - a TLOAD or TSTORE waits at a thread's head; a mask instruction or a
+       compare waits at the thread's head, a compare result returns, or reset
+
+Only data registers are gated. Valid flags, pointers and counters stay on
+the free clock, so a reset clears them as before, and the gated groups that
+hold a reset value (CONTROL, SCRATCH, the snapshot and the mask files) take
+the reset into their enable. ``unit_pass`` and ``dot_pass`` serve both lanes
+of a pair whatever the mask, and the partner's B operand of VSWAP comes from
+its operand register ahead of the AND. PSUMI runs through the FMAs, not the
+ALU. ``test_enable`` is the scan-enable register of each level (``scan_en_q``
+in the partition, the top's registered ``scan_en``), the same net as on
+every other gate.
+
+Where the exact load condition comes from the issue decision, which arrives
+late in the cycle, the gate takes a superset of it from registers (the mask
+file, the transfer registers, the result port), so that the decision stays
+off the gate's enable. The FMA takes its operand registers directly, because
+its first stage is the partition's critical path. Each new gate opens with
+``test_enable`` like the others, and each isolation AND opens with it as
+well, so the shift peak still clocks every register and toggles the isolated
+units. In capture ``test_enable`` is low, so a pass follows its load flags,
+which are scan registers that a pattern sets like any other. The register
+files' port gates keep their stated exception.
+
 The shift peak departs from the specification's definition in one point. The
 register files' port gates tie ``test_enable`` low, and the scan enable holds
 their port enables off, so in shift the register files take no clock edge
@@ -507,8 +579,11 @@ column, with the rail's bump of that column in either row. The register files
 stand along the north edge and the banks along the south edge, so the two
 row pairs are not mirror cases.
 
-A single row cannot feed the strip. Each rail then has a bump every 100 um,
-and a strip end lies up to 99 um from its rail's nearest bump.
+With a single row each rail has a bump every 100 um, and a strip end lies
+up to 99 um from its rail's nearest bump. Such a row feeds the strip within
+2.4% only with each register file at the specification's 1.5 mW, and within
+the top's 1.9% only if sign-off counts the register files at that power;
+at their views' power it needs the two rows.
 
 Top grid
 ~~~~~~~~
@@ -522,9 +597,16 @@ M8     2 um of each net every 6 um, power only, along the whole strip
 M7     0.544 um of each net every 10.8 um, ties M8 to M6
 M6     0.288 um of each net every 5.12 um along the whole strip, alternating;
        a second set between them over ``u_pair3`` and over every partition
-       above 54 um
+       above 54 um; over ``u_pair3`` a third and a fourth set between those,
+       so that four sets share each 5.12 um
 M5     0.12 um of each net every 5.4 um in the top region and the west column
 =====  ==========================================================================
+
+``u_pair3`` holds the strip's east end, which with a single bump row lies up
+to 99 um from its rail's nearest bump, and no signal of the top crosses it on
+M6, so there the M6 straps carry part of the end's current along the strip
+beside M8. M8 and M9 already have the widest straps and the smallest spacing
+that the rules allow, so M6 is the only layer along the strip with room.
 
 Over ``u_pair1``, ``u_pair2`` and the top region the M6 straps take 20.1% of
 the M6 tracks (a track counts as taken where a signal wire on it would come
@@ -575,7 +657,13 @@ Test
 
 Full scan, 40 chains: eight per phase, so eight in each partition and eight in
 the top. Chains of one phase are within 2% of each other in length. No chain
-crosses phases, so no lockup latch is needed. ``scan_in[8p+7:8p]`` and
+crosses phases, so no lockup latch is needed, and no chain ends on the first
+stage of a synchronizer (the stitch swaps such a stage with the flop before
+it). A chain is stitched by
+location, and in the top each 25 um stretch of it is ordered by clock net, so
+that it steps from one gated clock to another once a stretch rather than at
+almost every flop; each such step is a short path between subtrees of
+different latency, which hold repair pads. ``scan_in[8p+7:8p]`` and
 ``scan_out[8p+7:8p]`` serve ``u_pair<p>``, bits 32 to 39 the top. ``scan_out``
 is gated by ``test_mode``, so it is constant in functional mode. The SRAMs are
 not scanned. The tester holds ``scan_en`` low for exactly one shift period,
@@ -589,6 +677,8 @@ Hold closes at FF, also between phases. The macros need about 55 ps of hold
 (with derate) at every corner, and the top's 528 scratchpad inputs would take
 1,600 to 2,600 buffers, most of the top's 10% share of hold-buffer area. The
 scratchpad banks are therefore clocked about 60 ps ahead of the registers
-that drive them, from an early tap of the top's tree, which the read path's
-slack pays for, and the HB delay cells are allowed for the remaining hold
-repair.
+that drive them, from an early tap of the top's tree, which the setup slack
+of the banks' address, data and enable inputs pays for, and the HB delay cells are allowed for the remaining hold
+repair. Each bank's clock gate stands between that tap and the bank: the
+gate's clock input takes the early tap, so the gate's own delay is part of
+the lead.
