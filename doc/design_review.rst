@@ -3,8 +3,9 @@ Design review
 
 Each row gives a case worked through the plan against the requirements, its
 severity, the change made, and the test or run that covers it. R14 to R18
-come from the power plan's second review, and R19 to R24 from the points
-that stop an integrator reading release 1.0's hand-off. Runs named ``+test=...`` are
+come from the power plan's second review, R19 to R24 from the points
+that stop an integrator reading release 1.0's hand-off, and R25 to R35 from
+the review of release 1.1's clock gating, isolation, grid and scan order. Runs named ``+test=...`` are
 runs of the top-level testbench.
 
 .. list-table::
@@ -194,6 +195,110 @@ runs of the top-level testbench.
      - Placement by unit, routing and grid pictures of both levels, the top
        in two halves, each with a legend
      - ``make pictures``
+   * - R25
+     - PSUMI (depth 1) loads neither the one-stage result nor the compare
+       bits, so with ``unit_pass`` from those loads its inputs would be zero;
+       VSWAP under mask 01 would swap in a zero partner
+     - none
+     - Worked through: PSUMI runs through the two FMAs and its sum goes to
+       ``red_data`` without the ALU; ``unit_pass`` serves both lanes of a
+       pair whatever the mask, and the partner's B comes from its operand
+       register ahead of the AND. The plan now says so
+     - Lane-pair unit test (``unit isolation``, PSUMI and VSWAP under every
+       mask); ``+test=int``, ``+test=predication``
+   * - R26
+     - A gated group could keep a valid flag through a reset whose clock its
+       enable holds off, and offer an old result after the reset
+     - none
+     - Worked through: every new gate clocks data registers only; valid
+       flags, pointers and counters stay on the free clock, and the gated
+       groups with a reset value (CONTROL, SCRATCH, the snapshot, the mask
+       files) take the reset into their enable. The plan now says so
+     - ``+test=core_reset`` (447 reset checks), ``+test=ring_reset``; mutants
+       ``regs_write_no_reset`` and ``masks_no_pending``
+   * - R27
+     - A predicated FMUL would carry its constant C (minus zero) to an
+       inactive lane's bypass, and a predicated FMA could not name both its
+       addend and its old destination
+     - none
+     - Worked through: the ISA makes a predicated VFMUL, VFADD, VFSUB or
+       VRCP an illegal instruction, and a predicated FMA takes ``vd`` as its
+       addend, so neither case reaches the partition
+     - Sequencer unit test (illegal instructions); ``+test=predication``
+   * - R28
+     - An enable that names the wrong cycle would stall a TLOAD expansion or
+       keep an old held addend
+     - none
+     - Worked through: the transfer registers load in the cycle that issues
+       the TLOAD or TSTORE at a thread's head, inside the enable; each
+       held-addend stage's enable is the load condition of the register it
+       clocks (input valid and keep for stage 1, stage 1's for stage 2)
+     - Smoke test (``u_seq transfer`` clocked exactly for its loads);
+       lane-pair unit test (six held-addend clocks against the micro-ops);
+       mutants ``transfer_no_store``, ``held1_no_keep`` to ``held3_open``
+   * - R29
+     - The immediate and scalar gates decode their enables from the
+       partition's pins, which lengthens the input paths inside the port
+       budget
+     - medium
+     - Kept, since sign-off times every port against its budget. The
+       partition's setup slack at SS fell in the development build (flow
+       23.6 to 9.9 ps) and stays positive in sign-off
+     - Sign-off ``slack`` and ``sdc`` of ``vpu_pair``; flat timing
+   * - R30
+     - The plan did not define ``test_enable`` and claimed that capture sees
+       the isolated logic, although ``test_enable`` is low in capture
+     - low
+     - The plan names ``test_enable`` as each level's scan-enable register
+       and states that in capture a pass follows its load flags, which are
+       scan registers that patterns set
+     - Mutant ``unit_pass_no_test`` (shift peak). The project runs no
+       test-pattern generation, so the stuck-at coverage of the pass cones
+       in capture is not measured
+   * - R31
+     - The extra M6 sets over ``u_pair3`` answer the single-row case, while
+       the west end is as far from its rail's nearest bump, and the M6 share
+       rule is met only as an average
+     - medium
+     - Kept for the single row, which this release takes up again: with the
+       recovered power the single row passes the flat analysis with each
+       register file at the specification's 1.5 mW, and sign-off misses
+       only because it counts the register files at their views' power.
+       The west end passes in each case. The floorplan check's 30% is a
+       share over the whole middle of the strip, as the plan states, and
+       the sets over ``u_pair3`` lie outside it. Two rows stay the
+       integration notes' requirement at the views' power
+     - ``conure_vpu_single``; ``make flat-ir-single``; floorplan check
+       (M6 share)
+   * - R32
+     - Ordering chains by clock net could end a top chain on a
+       synchronizer's first stage
+     - none
+     - Worked through: the stitch swaps a first stage at a chain's end with
+       the flop before it after the ordering, as before; the plan now states
+       the rule
+     - Sign-off ``crossings``; ``make chain-defs``; shift simulation
+   * - R33
+     - ANDing DOT8's byte selects would still feed changing bytes to the
+       multipliers
+     - none
+     - Worked through: the AND is on the selected bytes (both selects low
+       give zero bytes); the plan's table now says so
+     - Lane-pair unit test (``DOT8 bytes`` held at zero between loads)
+   * - R34
+     - Ten issue-queue entries disagree with a queue of four per thread
+     - none
+     - Worked through: each thread's queue has five entries in a circular
+       buffer with one-hot pointers, of which at most four hold words, and
+       entries never move, so a push writes exactly its tail entry
+     - Issue-queue unit test; smoke test (ten entry clocks)
+   * - R35
+     - The plan said the banks' early clock is paid for by the read path,
+       but it comes out of the banks' input paths, and the new gate's enable
+       is one of them
+     - low
+     - The plan's Hold section is corrected
+     - Sign-off ``slack`` of ``conure_vpu`` at SS
    * - S1
      - The phase generator starts at whichever edge first samples
        ``test_mode``, and no port tells the tester which, so the scan ports
