@@ -179,10 +179,16 @@ window each partition's clock takes 90 rising edges against 375 of ``clk``,
 about 18 at the full rate before the phase rotation starts and then one
 every five cycles (170 MHz).
 
-A single bump row does not meet the limit. At its worst alignment (the row
-50 um from the south edge, and a strip end 99 um from its rail's nearest
-bump) the top drops 1.85% (VDD) and 2.47% (VSS) at the functional peak, and
-the flat analysis reads 3.95% and 5.29%.
+A single bump row meets the limit when each register file draws the
+specification's 1.5 mW at the functional peak. At its worst alignment (the
+row 50 um from the south edge, and a strip end 99 um from its rail's nearest
+bump) the flat analysis then reads 2.17% (VDD) and 2.36% (VSS) against 2.4%,
+and the top 1.18% and 1.33% against 1.9%. At the register files' view
+power (about 3.8 mW each on average) the top drops 1.73% and 2.20%, and the
+flat analysis reads 3.71% and 4.47%. You may therefore provide a single row,
+with its pads wholly over the outline and VDD and VSS alternating at the
+50 um pitch, once the register files are characterized at or under 1.5 mW
+at the functional peak. Until then, provide the two rows above.
 
 The SRAMs have a typical view only, so their timing carries a 10% derate at
 every corner, and their power is an estimate. Each register file counts the
