@@ -61,3 +61,10 @@ conure_vpu_s06b,conure_vpu,finish,12.9,0,8.8,0,0,32586,skew tuning by leaf buffe
 conure_vpu_s06,conure_vpu,finish,19.7,0,5.4,0,0,32627,second M6 set over every partition above 54 um: flat IR 1.86% and 2.05% (2.36% and 2.41% before); skew 29.1 ps at SS; M6 share 20.1%
 conure_vpu_s06_signoff,conure_vpu,signoff,38.4,0,6.2,0,0,5774,SIGNOFF FAIL; 28 passed; levels (partition GDS without a full run in this build) and record (synth cells 24263 and excepted endpoints 454 against 24940 and 490) failed; ir 1.09% and 1.01%
 release_1.0.1,both,signoff,38.4,0,6.2,0,0,5774,make signoff from a fresh clone of 8b4c92b: status 0 in 5188 s; vpu_pair and vpu_pair_shift PASS 29; conure_vpu and conure_vpu_shift PASS 30; flat IR 1.86% and 2.05%; signoff run --release PASS on both levels in both workloads (3715 s)
+vpu_pair_s07,vpu_pair,finish,9.9,0,21.0,0,0,,clock gates on the pin fixed-value and held-addend registers and isolation of the one-stage units and DOT8: flow setup 23.6 to 9.9 ps at SS; sign-off PASS 28 at +16.5 ps and 17.267 mW (18.692 before)
+conure_vpu_s07,conure_vpu,finish,67.9,0,6.1,0,0,,clock gates on the banks and the top's conditional registers; capture-mode ECO without slew margin: flow setup 19.7 to 67.9 ps at SS; 7078 hold buffers (3319 on scan inputs)
+conure_vpu_s07a,conure_vpu,finish,62.6,0,6.0,0,0,,chains ordered by clock net in 25 um stretches: 5180 hold buffers; sign-off FAIL on the partition view's minimum period (1.405 ns) and one slew at SS; single row 1.72% and 2.20%; flat at 1.5 mW a register file 2.14% and 2.36%
+conure_vpu_e3,conure_vpu,finish,40.9,0,10.1,0,0,,trial: six M6 sets over u_pair3; the keepouts dropped the base M6 straps along the strip and the single row read 11.9% on VSS; dropped
+vpu_pair_s08,vpu_pair,finish,10.0,0,21.0,0,0,,scan enable tree held to 1000 ps in the capture ECO at SS: view minimum period 1.405 to 1.099 ns; sign-off PASS 27 at +16.6 ps and 17.291 mW
+conure_vpu_s08,conure_vpu,finish,61.7,0,8.5,0,0,,final functional ECO round and a buffer next to u_pair0's scan outputs: 3884 hold buffers; sign-off still read 0.354 ns at SS on a scan-enable net
+conure_vpu_s09,conure_vpu,finish,35.6,0,8.8,0,0,,final ECO round in capture at SS: 188 cells resized and 77 buffers; no slew miss in the flow

@@ -1,0 +1,35 @@
+Releases
+========
+
+Each release is the commit from whose fresh clone ``make signoff`` ran end
+to end in an empty build folder, followed by ``signoff run --release`` on
+each level in both workloads. The record commit adds only the run's
+records, figures and pictures, and rebuilds the same layouts. To rebuild a
+release, check out its record commit in a new clone and run the sign-off:
+
+.. code-block:: text
+
+   git checkout <commit>
+   make signoff
+
+The repository carries no tags, so a release is named by its commit alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 54
+
+   * - Release
+     - Flow commit (clone of the run)
+     - Record commit
+     - What it signs off
+   * - 1.0
+     - ``511e8cd`` (brought to ``7febcf9``, records only, while the top ran)
+     - ``f4a4fb0``
+     - Both levels in both workloads, ``signoff run --release`` passes at
+       both levels (``runs/release_1.0.rst``)
+   * - 1.0.1
+     - ``8b4c92b``
+     - ``dff0b96``
+     - Both levels in both workloads, the GDS inside the outline, the tree
+       targets, the flat IR of the strip with two bump rows; the single
+       bump row listed as a miss (``runs/release_1.0.1.rst``)
