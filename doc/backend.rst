@@ -60,8 +60,11 @@ it and saves its own, so you can rerun any stage and look at any step.
        functional period
    * - ``eco_final``
      - ``flow/eco_final.tcl``
-     - One more functional repair at SS and FF, for the slew limits that
-       the test-mode hold buffers can break at SS (``eco_final.odb``)
+     - One more repair, for the slew limits that the test-mode hold
+       buffers can break at SS: in ``func`` at SS and FF in the partition,
+       in ``capture`` at SS in the top, where the scan enable's tree is
+       timed (``eco_final.odb``). A partition output whose net still breaks
+       a slew limit gets a buffer next to its pin
    * - ``finish``
      - ``flow/finish.tcl``
      - Fillers, a check of the wiring, the final DEF, the netlist with the
