@@ -1,5 +1,7 @@
 # Conure-VPU
 
+<img src="runs/conure_vpu_route.png" alt="Routed top with its four lane-pair partitions" width="640">
+
 Conure-VPU is the vector and tensor unit that sits beside one dual-threaded
 scalar core of an inference processor. The core hands vector and tensor
 instructions across the issue port, and the unit's sequencer expands them into
@@ -12,77 +14,123 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 512-bit memory channels, the reduction tree and the register ring. It is built
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
+**Status: release 1.1 is being signed off.** Its release run (`make
+signoff` and `signoff run --release` from a fresh clone of commit `cc4d1f6`)
+had passed both levels' partition runs and the top's single-row run when
+this was written; the figures below come from the development sign-off runs
+of the same commit's flow, whose layouts the release rebuilds from the same
+inputs ([runs/signoff.csv](runs/signoff.csv)). Release 1.0.1 (`dff0b96`) is
+the last release whose whole run has ended. Release 1.1 recovers power at
+its causes (clock gates on the scratchpad banks and on registers that load
+on a condition, isolation of the units that an FMA stream leaves idle),
+nearly halves the top's hold buffers, and brings a single bump row within
+the flat analysis's 2.4% with each register file at the specification's
+1.5 mW.
 
-**Status: both levels pass sign-off in both power workloads, release 1.0.1.**
-In the release run of `make signoff` from a fresh clone of commit `8b4c92b`
-([runs/release_1.0.1.rst](runs/release_1.0.1.rst)), `vpu_pair`,
-`vpu_pair_shift`, `conure_vpu` and `conure_vpu_shift` each end
-`SIGNOFF PASS`, `make signoff` ends with status 0, and `signoff run
---release` passes at both levels in both workloads (tag `v1.0.1`). The figures come from that run;
-the commits after `8b4c92b` change only documents, records and pictures.
+## Releases
+
+The repository carries no tags. Each release is named by the commit that
+its release run was cloned from; the record commit after it adds only the
+run's records. To rebuild a release, clone the repository, then:
+
+    git checkout <commit>
+    make signoff
+
+| Release | Release run from | Record | What it signs off |
+|---|---|---|---|
+| 1.0 | `511e8cd` (`7febcf9`) | `f4a4fb0` | both levels in both workloads ([runs/release_1.0.rst](runs/release_1.0.rst)) |
+| 1.0.1 | `8b4c92b` | `dff0b96` | the GDS inside the outline, the tree targets, the flat IR with two rows ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
+| 1.1 | `cc4d1f6` | (run in progress) | power recovery, the top's hold repair, the single row at 1.5 mW a register file ([runs/release_1.1.rst](runs/release_1.1.rst)) |
+
+[runs/releases.rst](runs/releases.rst) keeps the same list.
+
+## Release 1.1 against release 1.0.1
+
+Power and drop are at SS, 0.63 V and 100 C, at the functional peak unless
+marked. Every figure of release 1.0.1 is from its release run, but the
+single-row flat figure at 1.5 mW, which comes from a rebuild of `dff0b96`.
+
+| Figure | Release 1.0.1 | Release 1.1 | Run of release 1.1 |
+|---|---|---|---|
+| Power, partition, func / shift | 18.69 / 2.97 mW | 17.29 / 2.88 mW | `vpu_pair`, `vpu_pair_shift` |
+| Power, whole unit, func / shift | 91.7 / 22.8 mW | 81.25 / 22.11 mW | `conure_vpu`, `conure_vpu_shift` |
+| IR, partition, func, VDD / VSS (0.5%) | 0.39% / 0.38% | 0.39% / 0.38% | `vpu_pair` |
+| IR, top, two rows, func (1.9%) | 1.09% / 1.01% | 0.79% / 0.94% | `conure_vpu` |
+| IR, top, two rows, shift (1.9%) | 0.43% / 0.40% | 0.45% / 0.38% | `conure_vpu_shift` |
+| IR, flat, two rows, func (2.4%) | 1.86% / 2.05% | 1.79% / 1.95% | `make flat-ir` |
+| IR, flat, two rows, shift (2.4%) | 0.57% / 0.52% | 0.74% / 0.63% | `make flat-ir` |
+| IR, top, one row (1.9%) | 1.85% / 2.47% | 1.73% / 2.20% (`tool:` row) | `conure_vpu_single` |
+| IR, flat, one row, views' power (2.4%) | 3.95% / 5.29% | 3.71% / 4.47% | `make flat-ir` |
+| IR, flat, one row, 1.5 mW a register file (2.4%) | 2.39% / 2.92% | 2.17% / 2.36% | `make flat-ir-single` |
+| Setup at SS, partition / top | +32.0 / +38.4 ps | +16.6 / +57.0 ps | `vpu_pair`, `conure_vpu` |
+| Hold at FF, partition / top | +10.8 / +6.2 ps | +10.2 / +9.0 ps | `vpu_pair`, `conure_vpu` |
+| Synthesized cells, partition / top | 18,078 / 24,263 | 17,738 / 23,222 | sign-off `size` |
+| Cell area, partition / top | 2,629 / 5,857 um2 | 2,627 / 5,561 um2 | sign-off `placement` |
+| Hold buffers in the top (area) | 6,696 (427.5 um2) | 3,884 (257.6 um2) | finished top layout |
+
+## Release 1.1 against the specification
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.176 ns at SS, 35 ps setup uncertainty | setup +32.0 ps, hold +10.8 ps (all modes, SS/TT/FF) | release `vpu_pair` |
-| Clock, top | 1.176 ns at SS | setup +38.4 ps, hold +6.2 ps (all modes, SS/TT/FF) | release `conure_vpu` |
-| Flat timing across the hierarchy | met | func setup +19.1 ps at SS, hold +1.9 ps at FF; shift and capture hold +5.4 ps at FF | release `make flat-timing` |
-| Flat clock skew of the strip (clk) | reported | 55.4 ps at SS, 46.4 ps at FF over 15,940 registers | release `make flat-timing` |
-| Static IR, partition, func | 0.5% per rail | 0.39% VDD, 0.38% VSS (18.69 mW) | release `vpu_pair` |
-| Static IR, partition, shift | 0.5% per rail | 0.03%, 0.02% (2.97 mW) | release `vpu_pair_shift` |
-| Static IR, top, func, two bump rows | 1.9% per rail | 1.09% VDD, 1.01% VSS (91.7 mW) | release `conure_vpu` |
-| Static IR, top, shift, two bump rows | 1.9% per rail | 0.43% VDD, 0.40% VSS (22.8 mW) | release `conure_vpu_shift` |
-| Static IR, whole strip flat, func | 2.4% per rail | 1.86% VDD, 2.05% VSS (sum of the levels' figures 1.48%, 1.39%) | release `make flat-ir` |
-| Static IR, whole strip flat, shift | 2.4% per rail | 0.57% VDD, 0.52% VSS; 0.83%, 0.82% with the register files clocked | release `make flat-ir` |
-| Static IR, top, func, one bump row | (two rows required) | 1.85% VDD, 2.47% VSS; flat 3.95%, 5.29% (**missed**) | release `conure_vpu_single`, `make flat-ir` |
-| Outline, partition / top | at most 5,918 / 39,270 um2, 84 um tall | 5,917.4 / 39,267.7 um2, 83.97 um; GDS inside the outline | release sign-off goals, `make handoff-check` |
+| Clock | 1.176 ns at SS | setup +16.6 ps (partition), +57.0 ps (top); hold +10.2 ps, +9.0 ps (all modes, SS/TT/FF) | `vpu_pair`, `conure_vpu` |
 | Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` |
-| Placed cells | about 129,000 | 4 x 19,929 + 40,921 = 120,637 | release sign-off placement |
 | SRAMs | 14 | 14 (3 per partition, 2 in the top) | layout |
-| Partition utilization | 54% within 4 points | 56.7% | release `make targets` |
-| Channels between partitions | at most 12 um | 10.04 um | release `make targets` |
-| SLVT share | at most 35% of cells | 10.1% partition, 0.7% top | release `make targets` |
-| Hold-buffer area | under 10% of cell area | 1.18% partition, 7.83% top | release `make targets` |
-| Clock skew, top tree | 40 ps | 29.1 ps at SS, 24.4 ps at FF | release `make targets` |
-| Clock skew, partition tree | 30 ps | 28.3 ps at SS, 19.8 ps at FF | release `make targets` |
 | M6 power share over the middle of the strip | at most 30% | 20.1% | floorplan check |
 | Scan chains | 40, within 2% per phase | 40 | `make chain-defs` |
-| Shift simulation through every chain | passes | 64 passed, 0 failed | release `make scan-sim` |
-| Four-state reset check | no unknown control output | 20 passed, 0 failed | release `make xsim` |
-| Power-up reset sequence | every start state cleared | 14 of 14 starts | `tests/powerup` |
-| Testbench, coverage, mutants | pass | pass at both levels | release sign-off |
+| Testbench, coverage, mutants | pass | pass at both levels | sign-off |
+
+The release run's `make targets`, flat timing, shift simulation and
+four-state reset check will be added here when it ends; release 1.0.1's are
+in [runs/release_1.0.1.rst](runs/release_1.0.1.rst).
 
 ## What is closed and what is open
 
-Closed since release 1.0: the GDS of both levels lies inside its abstract
-([runs/outline.rst](runs/outline.rst)); the partition's tree meets its 30 ps
-at SS, and the top's its 40 ps
-([runs/clock_tree_skew.rst](runs/clock_tree_skew.rst)); the project's flat
-IR analysis of the strip checks the 2.4% sum, and a second M6 set over every
-partition's register-file band brought it from 2.41% to 2.05%
-([runs/flat_ir.rst](runs/flat_ir.rst)); the register files' behaviour in
-shift is stated and bounded; a dry run of `make signoff` runs nothing; and
-the layout pictures are drawn by unit, routing and grid
-(`runs/*_placement.png`, `runs/*_routing.png`, `runs/*_grid.png`).
+Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
+[runs/conure_vpu_hold_repair.rst](runs/conure_vpu_hold_repair.rst),
+[runs/flat_ir.rst](runs/flat_ir.rst)):
+
+- The power at the functional peak is broken down by cause, and what the
+  workload does not need is gated or isolated: 18.69 to 17.29 mW a
+  partition, 91.7 to 81.25 mW for the unit. Every new enable and isolation
+  condition has a unit test, and all 36 mutants of them are killed
+  (`tests/mutants/run_mutants.sh`, [doc/mutants.rst](doc/mutants.rst)).
+- The top's hold buffers fell from 6,696 to 3,884, mostly by ordering the
+  scan chains by clock net. The 40 ps of functional setup that release 1.0.1
+  lost came from the test-mode ECO's slew margin at FF, not from the banks'
+  write data; the top now reads +57.0 ps at SS.
+- The single bump row passes the flat analysis of both levels with each
+  register file at the specification's 1.5 mW (`make flat-ir-single`).
+  Sign-off counts the register files at their views' power and can only
+  add to a macro's power, so the top's single-row run still reads 1.73%
+  and 2.20% against 1.9% (1.18% and 1.33% with the partitions counted at
+  1.5 mW register files). That row stays in `signoff/pending` with reason
+  `tool:`, and the flat run stands in as the project's own check. The
+  integration notes allow a single row once the register files are
+  characterized at or under 1.5 mW.
+- The plan's clock gating and grid were reviewed against the
+  specification (R25 to R35 in [doc/design_review.rst](doc/design_review.rst)).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- A single bump row misses the IR limit: the top drops 1.85% (VDD) and
-  2.47% (VSS) against its 1.9%, and the flat strip 3.95% and 5.29% against
-  2.4%. Each rail then has a bump only every 100 um. The integration notes
-  require two rows.
-- The flat analysis passes with 0.35% of the supply to spare, and its model
-  of a register file's current decides about 0.08% of that (2.05% with the
-  current spread over the macro's pin vias, 2.12% with it tied to one node
-  as sign-off ties it). Both the IR figures and this margin rest on the
-  register files' and banks' typical-only views and estimated power.
-- The top loses about 40 ps of its functional setup slack to the test-mode
-  hold repair, on paths into the banks' write-data pins; sign-off still reads
-  +38.4 ps at SS.
-- Across the five clock domains the strip's registers spread 55.4 ps at SS
-  (46.4 ps at FF), while each domain meets its own tree target. No target
-  bounds the flat figure; flat timing meets setup and hold in every mode.
-- Mutant 29 (`test_mode` into the ring clock mux) survives sign-off's bench;
-  a unit test kills it ([doc/mutants.rst](doc/mutants.rst)).
+- At the register files' view power the single row misses the top's 1.9%
+  (VSS 2.20%) and the flat 2.4% (VSS 4.47%); a tile with such register files
+  needs two rows.
+- The single row's flat margin at 1.5 mW is 0.04% of the supply (2.36%
+  against 2.4% on VSS at `u_pair3`'s register file A), inside the 0.1% by
+  which the model of a macro's current moves the figure. Every IR figure
+  rests on the SRAMs' typical-only views and estimated power.
+- Of the top's 3,884 hold buffers, 3,215 end on data inputs: the fill data
+  registers behind ports budgeted from the mean clock arrival, and the store
+  data registers between gated subtrees. A third grid attempt for the single
+  row (six M6 sets over `u_pair3`) was built wrongly (its keepouts dropped
+  the base M6 straps) and not repeated.
+- The simulator's four-state run of the ring node's unit test
+  (`tools/unit/top_units_poppy.sh`) fails 39 of 788 checks in its short
+  ring-reset case, at release 1.0.1's RTL as at this one; the same test
+  passes in Verilator. It is not in CI.
+- Mutant 29 of sign-off's top (`test_mode` into the ring clock mux) survives
+  sign-off's bench; a unit test kills it.
+
 
 ## Documents
 
@@ -97,7 +145,8 @@ Open, with figures in `signoff/pending` and `runs/`:
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the
   tests that cover them.
 - [doc/mutants.rst](doc/mutants.rst): the mutants that survive sign-off's
-  testbench, and the unit tests that kill them.
+  testbench, the unit tests that kill them, and the mutants of the clock
+  gates' enables.
 - [runs/](runs/): the table of runs and a record of each decisive run.
 - [tools/README.rst](tools/README.rst): the tools, their versions and which
   one runs each step.
@@ -120,17 +169,21 @@ sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
 equivalence proof of the placed partition, and the early sign-off of both
-levels. On a fresh clone of commit `8a18e0d`, with an empty home, all 15
-passed in 811 s.
+levels. On a fresh clone of commit `3187ac9`, with an empty home, all 15
+passed in 1,584 s.
 
 `make` builds both levels to GDS, the hand-off views and the pictures
 (`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC per level
 under `build/handoff/`). `make signoff` runs the whole sign-off of both
 levels in both power workloads (func and shift, `-D power=shift`), the top's
-IR with a single bump row (a listed miss), the project's own checks (`make
-scan-sim xsim flat-timing flat-ir targets`) and `make handoff-reports`,
+IR with a single bump row (a listed `tool:` row), the project's own checks
+(`make scan-sim xsim flat-timing flat-ir flat-ir-single targets`) and `make
+handoff-reports`,
 which adds the sign-off's hold and IR reports to the hand-off. `make
 handoff-check` checks the hand-off as an integrator would, `make pictures`
 draws the layout pictures, and `make shift-rate` counts the clock edges of
 the shift window ([doc/backend.rst](doc/backend.rst)).
-`bash tests/run_bench.sh` runs the testbench alone.
+`make power-breakdown` breaks each sign-off run's power down by kind and
+unit. `bash tests/run_bench.sh` runs the testbench alone, and
+`tests/mutants/run_mutants.sh` the mutants of the clock-gate enables and
+isolation conditions (about 35 minutes).
