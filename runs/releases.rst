@@ -33,3 +33,10 @@ The repository carries no tags, so a release is named by its commit alone.
      - Both levels in both workloads, the GDS inside the outline, the tree
        targets, the flat IR of the strip with two bump rows; the single
        bump row listed as a miss (``runs/release_1.0.1.rst``)
+   * - 1.1
+     - ``cc4d1f6``
+     - the commit that adds ``runs/release_1.1.rst``
+     - Both levels in both workloads with the recovered power, the single
+       bump row at 1.5 mW a register file by the flat check (a ``tool:``
+       row in sign-off); ``make signoff`` ended with status 2 on the
+       partition's tree-skew target (``runs/release_1.1.rst``)

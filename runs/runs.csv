@@ -68,3 +68,4 @@ conure_vpu_e3,conure_vpu,finish,40.9,0,10.1,0,0,,trial: six M6 sets over u_pair3
 vpu_pair_s08,vpu_pair,finish,10.0,0,21.0,0,0,,scan enable tree held to 1000 ps in the capture ECO at SS: view minimum period 1.405 to 1.099 ns; sign-off PASS 27 at +16.6 ps and 17.291 mW
 conure_vpu_s08,conure_vpu,finish,61.7,0,8.5,0,0,,final functional ECO round and a buffer next to u_pair0's scan outputs: 3884 hold buffers; sign-off still read 0.354 ns at SS on a scan-enable net
 conure_vpu_s09,conure_vpu,finish,35.6,0,8.8,0,0,,final ECO round in capture at SS: 188 cells resized and 77 buffers; no slew miss in the flow
+release_1.1,both,signoff,57.0,0,9.0,0,0,5561,make signoff from a fresh clone of cc4d1f6: status 2 in 8802 s (targets: partition tree skew 32.0 ps at SS against 30); vpu_pair and vpu_pair_shift PASS 29; conure_vpu and conure_vpu_shift PASS 30; signoff run --release PASS on both levels in both workloads; flat IR 1.79% and 1.95%; single row flat at 1.5 mW 2.17% and 2.36%
