@@ -132,19 +132,20 @@ the top and 0.5% inside a partition at the peak.
      - Drop at the top, VDD / VSS
      - Drop in a partition, VDD / VSS
    * - Functional peak
-     - 91.7 mW
-     - 18.69 mW
-     - 1.09% / 1.01%
+     - 81.3 mW
+     - 17.29 mW
+     - 0.79% / 0.94%
      - 0.39% / 0.38%
    * - Shift, every clock gate open but the register files' port gates
-     - 22.8 mW
-     - 2.97 mW
-     - 0.43% / 0.40%
-     - 0.03% / 0.02%
+     - 22.1 mW
+     - 2.88 mW
+     - 0.45% / 0.38%
+     - 0.03% / 0.03%
 
 Power is taken at SS, 0.63 V and 100 C, and every figure here comes from the
-release 1.0.1 run (see its record), the bound with the register files
-clocked from the flat analysis of its layouts with their power added. Each
+release 1.1 run (see its record), but the bound with the register files
+clocked, which comes from the flat analysis of release 1.0.1's layouts with
+their power added. Each
 level's figure is judged against
 its own share. Their sum is checked by a flat analysis of the strip, which
 solves the top's grid and the four partitions' grids as one network fed at
@@ -158,12 +159,12 @@ the bumps, because each level's own run ties nodes that are not tied.
      - Sum of the levels' figures, VDD / VSS
      - Limit
    * - Functional peak, two rows
-     - 1.86% / 2.05%
-     - 1.48% / 1.39%
+     - 1.79% / 1.95%
+     - 1.18% / 1.32%
      - 2.4%
    * - Shift, two rows
-     - 0.57% / 0.52%
-     - 0.46% / 0.42%
+     - 0.74% / 0.63%
+     - 0.48% / 0.41%
      - 2.4%
    * - Shift with the register files clocked at every shift pulse
      - 0.83% / 0.82%

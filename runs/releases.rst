@@ -35,7 +35,7 @@ The repository carries no tags, so a release is named by its commit alone.
        bump row listed as a miss (``runs/release_1.0.1.rst``)
    * - 1.1
      - ``cc4d1f6``
-     - the commit that adds ``runs/release_1.1.rst``
+     - ``4bcabe6``
      - Both levels in both workloads with the recovered power, the single
        bump row at 1.5 mW a register file by the flat check (a ``tool:``
        row in sign-off); ``make signoff`` ended with status 2 on the

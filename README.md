@@ -14,18 +14,20 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 512-bit memory channels, the reduction tree and the register ring. It is built
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
-**Status: release 1.1 is being signed off.** Its release run (`make
-signoff` and `signoff run --release` from a fresh clone of commit `cc4d1f6`)
-had passed both levels' partition runs and the top's single-row run when
-this was written; the figures below come from the development sign-off runs
-of the same commit's flow, whose layouts the release rebuilds from the same
-inputs ([runs/signoff.csv](runs/signoff.csv)). Release 1.0.1 (`dff0b96`) is
-the last release whose whole run has ended. Release 1.1 recovers power at
-its causes (clock gates on the scratchpad banks and on registers that load
-on a condition, isolation of the units that an FMA stream leaves idle),
-nearly halves the top's hold buffers, and brings a single bump row within
-the flat analysis's 2.4% with each register file at the specification's
-1.5 mW.
+**Status: release 1.1, every sign-off run and every release run passes;
+one project target misses.** In the release run of `make signoff` from a
+fresh clone of commit `cc4d1f6` ([runs/release_1.1.rst](runs/release_1.1.rst)),
+`vpu_pair` and `vpu_pair_shift` end `SIGNOFF PASS` (29 checks),
+`conure_vpu` and `conure_vpu_shift` end `SIGNOFF PASS` (30), and `signoff
+run --release` passes at both levels in both workloads. `make signoff`
+itself ends with status 2, because the partition's clock tree spreads
+32.0 ps at SS against the plan's 30 ps target. The figures come from that
+run; the commits after `cc4d1f6` change only documents, records and
+pictures. Release 1.1 recovers power at its causes (clock gates on the
+scratchpad banks and on registers that load on a condition, isolation of
+the units that an FMA stream leaves idle), nearly halves the top's hold
+buffers, and brings a single bump row within the flat analysis's 2.4% with
+each register file at the specification's 1.5 mW.
 
 ## Releases
 
@@ -40,14 +42,14 @@ run's records. To rebuild a release, clone the repository, then:
 |---|---|---|---|
 | 1.0 | `511e8cd` (`7febcf9`) | `f4a4fb0` | both levels in both workloads ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | `8b4c92b` | `dff0b96` | the GDS inside the outline, the tree targets, the flat IR with two rows ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
-| 1.1 | `cc4d1f6` | (run in progress) | power recovery, the top's hold repair, the single row at 1.5 mW a register file ([runs/release_1.1.rst](runs/release_1.1.rst)) |
+| 1.1 | `cc4d1f6` | `4bcabe6` | power recovery, the top's hold repair, the single row at 1.5 mW a register file ([runs/release_1.1.rst](runs/release_1.1.rst)) |
 
 [runs/releases.rst](runs/releases.rst) keeps the same list.
 
 ## Release 1.1 against release 1.0.1
 
 Power and drop are at SS, 0.63 V and 100 C, at the functional peak unless
-marked. Every figure of release 1.0.1 is from its release run, but the
+marked. Every figure is from the two releases' runs, but release 1.0.1's
 single-row flat figure at 1.5 mW, which comes from a rebuild of `dff0b96`.
 
 | Figure | Release 1.0.1 | Release 1.1 | Run of release 1.1 |
@@ -66,22 +68,32 @@ single-row flat figure at 1.5 mW, which comes from a rebuild of `dff0b96`.
 | Hold at FF, partition / top | +10.8 / +6.2 ps | +10.2 / +9.0 ps | `vpu_pair`, `conure_vpu` |
 | Synthesized cells, partition / top | 18,078 / 24,263 | 17,738 / 23,222 | sign-off `size` |
 | Cell area, partition / top | 2,629 / 5,857 um2 | 2,627 / 5,561 um2 | sign-off `placement` |
-| Hold buffers in the top (area) | 6,696 (427.5 um2) | 3,884 (257.6 um2) | finished top layout |
+| Hold buffers in the top (`make targets`) | 7.83% of cell area | 5.17% of cell area (4,329 cells, 287.7 um2) | `make targets` |
+| Placed cells, partition / top | 19,929 / 40,921 | 19,823 / 38,427 | sign-off `placement` |
 
 ## Release 1.1 against the specification
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.176 ns at SS | setup +16.6 ps (partition), +57.0 ps (top); hold +10.2 ps, +9.0 ps (all modes, SS/TT/FF) | `vpu_pair`, `conure_vpu` |
+| Clock | 1.176 ns at SS | setup +16.6 ps (partition), +57.0 ps (top); hold +10.2 ps, +9.0 ps (all modes, SS/TT/FF) | release `vpu_pair`, `conure_vpu` |
+| Flat timing across the hierarchy | met | func setup +10.0 ps at SS, hold +8.8 ps at FF; shift and capture hold +8.5 ps at FF | release `make flat-timing` |
+| Static IR, top, two rows | 1.9% per rail | 0.79% / 0.94% func, 0.45% / 0.38% shift | release `conure_vpu`, `conure_vpu_shift` |
+| Static IR, whole strip flat, two rows | 2.4% per rail | 1.79% / 1.95% func, 0.74% / 0.63% shift | release `make flat-ir` |
+| Static IR, one row, 1.5 mW a register file | 2.4% per rail | 2.17% / 2.36% | release `make flat-ir-single` |
 | Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` |
+| Placed cells | about 129,000 | 4 x 19,823 + 38,427 = 117,719 | release sign-off placement |
 | SRAMs | 14 | 14 (3 per partition, 2 in the top) | layout |
+| Partition utilization | 54% within 4 points | 56.3% | release `make targets` |
+| Channels between partitions | at most 12 um | 10.04 um | release `make targets` |
+| SLVT share | at most 35% of cells | 10.4% partition, 1.5% top | release `make targets` |
+| Hold-buffer area | under 10% of cell area | 1.64% partition, 5.17% top | release `make targets` |
+| Clock skew, top tree | 40 ps | 33.6 ps at SS, 32.7 ps at FF | release `make targets` |
+| Clock skew, partition tree | 30 ps | **32.0 ps at SS (missed)**, 23.6 ps at FF | release `make targets` |
 | M6 power share over the middle of the strip | at most 30% | 20.1% | floorplan check |
 | Scan chains | 40, within 2% per phase | 40 | `make chain-defs` |
-| Testbench, coverage, mutants | pass | pass at both levels | sign-off |
-
-The release run's `make targets`, flat timing, shift simulation and
-four-state reset check will be added here when it ends; release 1.0.1's are
-in [runs/release_1.0.1.rst](runs/release_1.0.1.rst).
+| Shift simulation through every chain | passes | 64 passed, 0 failed | release `make scan-sim` |
+| Four-state reset check | no unknown control output | 20 passed, 0 failed | release `make xsim` |
+| Testbench, coverage, mutants | pass | pass at both levels | release sign-off |
 
 ## What is closed and what is open
 
@@ -112,6 +124,12 @@ Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
 
 Open, with figures in `signoff/pending` and `runs/`:
 
+- The partition's clock tree spreads 32.0 ps at SS against the plan's
+  30 ps (28.3 ps in release 1.0.1), so `make signoff` ends with status 2 on
+  `make targets`. The eleven new clock gates of the partition add gated
+  branches that the tree builder balances coarsely. Sign-off's own clock
+  checks pass, and flat timing meets setup and hold in every mode.
+
 - At the register files' view power the single row misses the top's 1.9%
   (VSS 2.20%) and the flat 2.4% (VSS 4.47%); a tile with such register files
   needs two rows.
@@ -128,6 +146,8 @@ Open, with figures in `signoff/pending` and `runs/`:
   (`tools/unit/top_units_poppy.sh`) fails 39 of 788 checks in its short
   ring-reset case, at release 1.0.1's RTL as at this one; the same test
   passes in Verilator. It is not in CI.
+- Across the five clock domains the strip's registers spread 69.8 ps at
+  SS (49.3 ps at FF); no target bounds the flat figure.
 - Mutant 29 of sign-off's top (`test_mode` into the ring clock mux) survives
   sign-off's bench; a unit test kills it.
 
