@@ -189,8 +189,8 @@ sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
 equivalence proof of the placed partition, and the early sign-off of both
-levels. On a fresh clone of commit `3187ac9`, with an empty home, all 15
-passed in 1,584 s.
+levels. On a fresh clone of commit `006a604`, with an empty home, all 15
+passed in 1,038 s.
 
 `make` builds both levels to GDS, the hand-off views and the pictures
 (`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC per level
