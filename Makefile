@@ -10,7 +10,7 @@ RTL := $(wildcard rtl/*.sv)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # Stages after synthesis, each reading the database of the one before it
-STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route eco eco_test eco_final finish
+STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route eco eco_test eco_final reroute finish
 previous_floorplan := synth.v
 previous_power_grid := floorplan.odb
 previous_scan_swap := power_grid.odb
@@ -22,8 +22,9 @@ previous_route := cts.odb
 previous_eco := route.odb
 previous_eco_test := eco.odb
 previous_eco_final := eco_test.odb
-previous_finish := eco_final.odb
-TIMED_STAGES := cts route eco eco_test eco_final finish
+previous_reroute := eco_final.odb
+previous_finish := reroute.odb
+TIMED_STAGES := cts route eco eco_test eco_final reroute finish
 
 .PHONY: all synth place cts route gds views handoff images reports ci ci-flow ci-top-flow ci-equivalence ci-top-synth check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
@@ -127,7 +128,7 @@ runs/$(1)_place.png: $(FLOW)/$(1)/place.def flow/image.tcl flow/$(1).cfg.tcl
 $(1)-synth: $(FLOW)/$(1)/synth.v
 $(1)-place: $(FLOW)/$(1)/place.odb
 $(1)-cts: $(FLOW)/$(1)/cts.odb
-$(1)-route: $(FLOW)/$(1)/eco_final.odb
+$(1)-route: $(FLOW)/$(1)/reroute.odb
 $(1)-gds: $(FLOW)/$(1)/$(1).gds
 $(1)-check: $(foreach mode,$(MODES),$(FLOW)/$(1)/check_$(mode).json) $(FLOW)/$(1)/check_floorplan.log
 .PHONY: $(1)-synth $(1)-place $(1)-check $(1)-cts $(1)-route $(1)-gds

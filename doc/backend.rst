@@ -65,6 +65,12 @@ it and saves its own, so you can rerun any stage and look at any step.
        in ``capture`` at SS in the top, where the scan enable's tree is
        timed (``eco_final.odb``). A partition output whose net still breaks
        a slew limit gets a buffer next to its pin
+   * - ``reroute``
+     - ``flow/reroute.tcl``
+     - A check of the wiring; where markers stay, the nets in them and
+       every net on a cell within 2 um of them are routed again, and where
+       markers still stay, every signal net (``reroute.odb``). Where the
+       check finds nothing, the layout passes through
    * - ``finish``
      - ``flow/finish.tcl``
      - Fillers, a check of the wiring, the final DEF, the netlist with the
@@ -94,7 +100,7 @@ Settings of every stage are in ``flow/LEVEL.cfg.tcl``. A change there, in
    * - ``make cts``
      - Clock trees of both levels
    * - ``make route``
-     - Both levels routed and repaired (``eco_final.odb``)
+     - Both levels routed and repaired (``reroute.odb``)
    * - ``make views``
      - The partition's LEF abstract and its Liberty views at SS, TT and FF
    * - ``make gds``
@@ -258,6 +264,20 @@ nearest tap. The moving pin hangs on a buffer of its own
 trunk nets, and hung straight on one, the wire to the macro delayed every
 register below that trunk by up to 50 ps at SS.
 
+With ``leaf_gate_masters`` set (the partition), each clock gate that clocks
+registers then becomes their leaf, before the register files are hung. The
+builder hangs a gate on the same level of the tree as the leaf buffers of
+the free registers and puts a buffer of its own below the gate, so the gated
+registers came later than the free ones by the gate's delay, about 20 ps at
+SS and 10 ps at FF. Where one buffer drives all of a gate's registers, the
+stage takes the buffer out and tries the gate at each listed size and
+threshold voltage, keeping the one whose registers' mean latency lies
+nearest the free registers' mean at the worse of the two repair corners,
+measured on a sample of eight gated and one in eight free registers. Where
+no gate comes nearer than the buffer did, the buffer goes back. The gates
+of two rows' height (``ICGx4DC`` and larger) are left out, because the
+detailed placer finds no place for them between the taps.
+
 With ``skew_tuning_rounds`` set (the top), the stage then tunes the skew of
 the largest clock domain by buffer sizes. Each round takes the leaf group
 furthest from the middle of the domain's spread, tries every size of its
@@ -287,6 +307,10 @@ rest.
      - none
      - 24
      - ``skew_tuning_rounds``
+   * - Clock gates as leaves
+     - ``ICGx2`` to ``ICGx5`` in R, L and SL
+     - none
+     - ``leaf_gate_masters``
    * - Setup margin of repair
      - 5 ps
      - 5 ps

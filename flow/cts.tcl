@@ -106,6 +106,124 @@ if {[llength $gated]} {
 }
 estimate_parasitics -placement
 
+# Return the mean clock latency of a list of pins in one corner
+proc mean_latency {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival [get_pins $pin] $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Return the signed error of a gated branch's mean latency against the free
+# registers' (a sample of them, measured afresh), the largest over the
+# repair corners
+proc branch_error {sample} {
+    set worst 0.0
+    foreach corner $::repair_corners {
+        set error [expr {[mean_latency $sample $corner] - [mean_latency $::free_sample $corner]}]
+        if {abs($error) >= abs($worst)} {
+            set worst $error
+        }
+    }
+    return $worst
+}
+
+# Make each clock gate the leaf of its registers. The builder hangs a clock
+# gate on the same level of the tree as the free registers' leaf buffers and
+# puts a buffer of its own below the gate, so that a gated register comes
+# later by the gate's delay (about 20 ps at the slow corner, 10 at the fast
+# one). Where one buffer drives all of a gate's registers, the gate drives
+# them itself, at the size that brings its registers' mean latency nearest
+# the free registers' at the worst of the repair corners. Where no size
+# comes nearer than the buffer did, the buffer is put back.
+if {[info exists leaf_gate_masters]} {
+    set by_root {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            dict lappend by_root [lindex [clock_root [[$inst findITerm CLK] getNet]] 0] "[$inst getName]/CLK"
+        }
+    }
+    set free_root ""
+    dict for {root pins} $by_root {
+        if {[string match "port *" $root] && ($free_root eq "" || [llength $pins] > [llength [dict get $by_root $free_root]])} {
+            set free_root $root
+        }
+    }
+    if {$free_root eq ""} {
+        error "cts: no register hangs on a clock port"
+    }
+    set free_pins [dict get $by_root $free_root]
+    set free_sample [lmap {pin skip1 skip2 skip3 skip4 skip5 skip6 skip7} $free_pins {set pin}]
+    puts [format "cts: %d free registers on %s, mean latency %s" [llength $free_pins] $free_root \
+        [join [lmap corner $repair_corners {format "%.1f ps at %s" [mean_latency $free_sample $corner] $corner}] ", "]]
+    set gate_masters [lmap name $leaf_gate_masters {[ord::get_db] findMaster $name}]
+    dict for {root pins} $by_root {
+        set gate [$block findInst $root]
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        if {[lindex [clock_root [[$gate findITerm CLK] getNet]] 0] ne $free_root} {
+            continue
+        }
+        set gate_net [[$gate findITerm GCLK] getNet]
+        set loads [lmap iterm [$gate_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+        if {[llength $loads] != 1 || [llength [$gate_net getBTerms]]} {
+            continue
+        }
+        set buffer [[lindex $loads 0] getInst]
+        if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set buffer_net [[$buffer findITerm Y] getNet]
+        set registers [lmap iterm [$buffer_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+        if {[llength [$buffer_net getBTerms]] || [llength $registers] != [llength $pins]} {
+            continue
+        }
+        set count [llength $pins]
+        set sample [lsort -unique [lmap k {0 1 2 3 4 5 6 7} {lindex $pins [expr {$k * ($count - 1) / 7}]}]]
+        set start_error [branch_error $sample]
+        set start_master [$gate getMaster]
+        set buffer_master [$buffer getMaster]
+        set buffer_name [$buffer getName]
+
+        # Take the buffer out
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $gate_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+
+        set best_master $start_master
+        set best_error ""
+        foreach master $gate_masters {
+            $gate swapMaster $master
+            estimate_parasitics -placement
+            set error [branch_error $sample]
+            if {$best_error eq "" || abs($error) < abs($best_error)} {
+                set best_error $error
+                set best_master $master
+            }
+        }
+        if {abs($best_error) < abs($start_error)} {
+            $gate swapMaster $best_master
+            estimate_parasitics -placement
+            puts [format "cts: %s (%d registers) drives them as %s, %.1f ps off the free registers, was %.1f ps with %s" \
+                [$gate getName] $count [$best_master getName] [branch_error $sample] $start_error [$buffer_master getName]]
+        } else {
+            $gate swapMaster $start_master
+            set load_pins [get_pins [lmap iterm $registers {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+            insert_buffer -buffer_cell [$buffer_master getName] -load_pins $load_pins -buffer_name $buffer_name
+            estimate_parasitics -placement
+            puts [format "cts: %s (%d registers) keeps its buffer, %.1f ps off the free registers; as a leaf at best %.1f ps" \
+                [$gate getName] $count [branch_error $sample] $best_error]
+        }
+    }
+    puts [format "cts: free registers' mean latency %s after the gates" \
+        [join [lmap corner $repair_corners {format "%.1f ps at %s" [mean_latency $free_sample $corner] $corner}] ", "]]
+}
+
 # Collect the nets of true polarity under the held pins' roots, and under
 # the roots of the clock gates that clock nothing but held pins, such as a
 # register file's port gates. A gate that also clocks registers stays where
@@ -140,14 +258,6 @@ proc location {iterm} {
     return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
-# Return the mean clock latency of a list of pins in one corner
-proc mean_latency {pins corner} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [clock_arrival [get_pins $pin] $corner]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
 
 # Group the held pins by macro and root
 set groups {}
