@@ -264,19 +264,22 @@ nearest tap. The moving pin hangs on a buffer of its own
 trunk nets, and hung straight on one, the wire to the macro delayed every
 register below that trunk by up to 50 ps at SS.
 
-With ``leaf_gate_masters`` set (the partition), each clock gate that clocks
-registers then becomes their leaf, before the register files are hung. The
-builder hangs a gate on the same level of the tree as the leaf buffers of
-the free registers and puts a buffer of its own below the gate, so the gated
-registers came later than the free ones by the gate's delay, about 20 ps at
-SS and 10 ps at FF. Where one buffer drives all of a gate's registers, the
-stage takes the buffer out and tries the gate at each listed size and
-threshold voltage, keeping the one whose registers' mean latency lies
-nearest the free registers' mean at the worse of the two repair corners,
-measured on a sample of eight gated and one in eight free registers. Where
-no gate comes nearer than the buffer did, the buffer goes back. The gates
-of two rows' height (``ICGx4DC`` and larger) are left out, because the
-detailed placer finds no place for them between the taps.
+With ``gated_branch_gates`` set (the partition), each gated branch is then
+sped up, before the register files are hung. The builder hangs a clock gate
+on the same level of the tree as the leaf buffers of the free registers and
+puts a buffer of its own below the gate, so the gated registers came later
+than the free ones by the gate's delay, about 20 ps at SS and 10 ps at FF.
+Where one buffer drives all of a gate's registers, the stage tries the gate
+at each listed size and threshold voltage, then the buffer at each listed
+size no weaker than its own (``gated_branch_buffers``), and each keeps the
+master that brings its registers' mean latency nearest the free registers'
+mean at the worse of the two repair corners, measured on eight gated and
+one in eight free registers. The buffer keeps driving the registers, so
+their clock slew does not grow. Letting the gate drive its registers itself
+balanced them as well but broke sign-off's clock slew limit at TT
+(``runs/clock_tree_skew.rst``). The gates of two rows' height (``ICGx4DC``
+and larger) are not listed, because the detailed placer finds no place for
+them between the taps.
 
 With ``skew_tuning_rounds`` set (the top), the stage then tunes the skew of
 the largest clock domain by buffer sizes. Each round takes the leaf group
@@ -307,10 +310,10 @@ rest.
      - none
      - 24
      - ``skew_tuning_rounds``
-   * - Clock gates as leaves
-     - ``ICGx2`` to ``ICGx5`` in R, L and SL
+   * - Gated branches: gate, buffer
+     - ``ICGx2`` to ``ICGx5``, ``BUFx4f`` to ``BUFx24``, in R, L and SL
      - none
-     - ``leaf_gate_masters``
+     - ``gated_branch_gates``, ``gated_branch_buffers``
    * - Setup margin of repair
      - 5 ps
      - 5 ps

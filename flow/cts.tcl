@@ -129,15 +129,16 @@ proc branch_error {sample} {
     return $worst
 }
 
-# Make each clock gate the leaf of its registers. The builder hangs a clock
-# gate on the same level of the tree as the free registers' leaf buffers and
-# puts a buffer of its own below the gate, so that a gated register comes
-# later by the gate's delay (about 20 ps at the slow corner, 10 at the fast
-# one). Where one buffer drives all of a gate's registers, the gate drives
-# them itself, at the size that brings its registers' mean latency nearest
-# the free registers' at the worst of the repair corners. Where no size
-# comes nearer than the buffer did, the buffer is put back.
-if {[info exists leaf_gate_masters]} {
+# Speed up each gated branch. The builder hangs a clock gate on the same
+# level of the tree as the free registers' leaf buffers and puts a buffer
+# of its own below the gate, so that a gated register comes later than a
+# free one by the gate's delay (about 20 ps at SS and 10 at FF). Where one
+# buffer drives all of a gate's registers, the stage tries the gate at each
+# listed size and threshold voltage, then the buffer at each listed size
+# no weaker than its own, and keeps the change that brings the registers'
+# mean latency nearest the free registers' at the worse repair corner. The
+# buffer keeps driving the registers, so their clock slew does not grow.
+if {[info exists gated_branch_gates]} {
     set by_root {}
     foreach inst [$block getInsts] {
         if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -157,7 +158,34 @@ if {[info exists leaf_gate_masters]} {
     set free_sample [lmap {pin skip1 skip2 skip3 skip4 skip5 skip6 skip7} $free_pins {set pin}]
     puts [format "cts: %d free registers on %s, mean latency %s" [llength $free_pins] $free_root \
         [join [lmap corner $repair_corners {format "%.1f ps at %s" [mean_latency $free_sample $corner] $corner}] ", "]]
-    set gate_masters [lmap name $leaf_gate_masters {[ord::get_db] findMaster $name}]
+    set gate_masters [lmap name $gated_branch_gates {[ord::get_db] findMaster $name}]
+    set buffer_masters [lmap name $gated_branch_buffers {[ord::get_db] findMaster $name}]
+
+    # Return the drive strength in a buffer's name
+    proc buffer_drive {master} {
+        regexp {^BUFx([0-9]+)} [$master getName] -> size
+        return $size
+    }
+
+    # Keep the master of an instance that brings a sample nearest the free
+    # registers, and return its error
+    proc best_master {inst masters sample} {
+        set best [$inst getMaster]
+        set best_error [branch_error $sample]
+        foreach master $masters {
+            $inst swapMaster $master
+            estimate_parasitics -placement
+            set error [branch_error $sample]
+            if {abs($error) < abs($best_error)} {
+                set best $master
+                set best_error $error
+            }
+        }
+        $inst swapMaster $best
+        estimate_parasitics -placement
+        return $best_error
+    }
+
     dict for {root pins} $by_root {
         set gate [$block findInst $root]
         if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
@@ -175,52 +203,21 @@ if {[info exists leaf_gate_masters]} {
         if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
             continue
         }
-        set buffer_net [[$buffer findITerm Y] getNet]
-        set registers [lmap iterm [$buffer_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-        if {[llength [$buffer_net getBTerms]] || [llength $registers] != [llength $pins]} {
-            continue
-        }
         set count [llength $pins]
         set sample [lsort -unique [lmap k {0 1 2 3 4 5 6 7} {lindex $pins [expr {$k * ($count - 1) / 7}]}]]
         set start_error [branch_error $sample]
-        set start_master [$gate getMaster]
-        set buffer_master [$buffer getMaster]
-        set buffer_name [$buffer getName]
-
-        # Take the buffer out
-        foreach iterm $registers {
-            $iterm disconnect
-            $iterm connect $gate_net
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $buffer_net
-
-        set best_master $start_master
-        set best_error ""
-        foreach master $gate_masters {
-            $gate swapMaster $master
-            estimate_parasitics -placement
-            set error [branch_error $sample]
-            if {$best_error eq "" || abs($error) < abs($best_error)} {
-                set best_error $error
-                set best_master $master
-            }
-        }
-        if {abs($best_error) < abs($start_error)} {
-            $gate swapMaster $best_master
-            estimate_parasitics -placement
-            puts [format "cts: %s (%d registers) drives them as %s, %.1f ps off the free registers, was %.1f ps with %s" \
-                [$gate getName] $count [$best_master getName] [branch_error $sample] $start_error [$buffer_master getName]]
-        } else {
-            $gate swapMaster $start_master
-            set load_pins [get_pins [lmap iterm $registers {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-            insert_buffer -buffer_cell [$buffer_master getName] -load_pins $load_pins -buffer_name $buffer_name
-            estimate_parasitics -placement
-            puts [format "cts: %s (%d registers) keeps its buffer, %.1f ps off the free registers; as a leaf at best %.1f ps" \
-                [$gate getName] $count [branch_error $sample] $best_error]
-        }
+        set start_gate [[$gate getMaster] getName]
+        set start_buffer [[$buffer getMaster] getName]
+        best_master $gate $gate_masters $sample
+        set stronger [lmap master $buffer_masters {
+            if {[buffer_drive $master] >= [buffer_drive [$buffer getMaster]]} {set master} else continue
+        }]
+        set error [best_master $buffer $stronger $sample]
+        puts [format "cts: %s (%d registers), %.1f ps off the free registers with %s and %s, now %.1f ps with %s and %s" \
+            [$gate getName] $count $start_error $start_gate $start_buffer $error \
+            [[$gate getMaster] getName] [[$buffer getMaster] getName]]
     }
-    puts [format "cts: free registers' mean latency %s after the gates" \
+    puts [format "cts: free registers' mean latency %s after the gated branches" \
         [join [lmap corner $repair_corners {format "%.1f ps at %s" [mean_latency $free_sample $corner] $corner}] ", "]]
 }
 

@@ -74,11 +74,13 @@ set macro_clock_pins {rclk wclk}
 set macro_clock_lead 0
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
 set macro_clock_feed BUFx6f_ASAP7_75t_R
-# Each clock gate drives its registers itself, at the size and threshold
-# voltage of these that balance them best against the free registers. The
-# larger gates are two rows high and find no place between the taps.
-set leaf_gate_masters [concat {*}[lmap vt {R L SL} {
+# Each gated branch is sped up by the size and threshold voltage of its
+# clock gate and of the buffer below it. The larger gates are two rows high
+# and find no place between the taps.
+set gated_branch_gates [concat {*}[lmap vt {R L SL} {
     lmap size {2 3 4 5} {string cat ICGx $size _ASAP7_75t_ $vt}}]]
+set gated_branch_buffers [concat {*}[lmap vt {R L SL} {
+    lmap size {4f 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_ $vt}}]]
 set setup_margin 5
 set hold_margin 8
 set hold_cells {HB*xp67_ASAP7_75t_*}

@@ -32,6 +32,41 @@ spread over both repair corners. At the top nine changes took the estimate
 from 40.3 to 31.2 ps. The partition does not tune: there the routed skew
 came out 0.5 ps worse with tuning than without.
 
+Release 1.1 added eleven clock gates to the partition, and its tree then
+spread 32.0 ps at SS (178.0 to 210.0 ps over 2,171 registers). Read on the
+finished layout of the release, the 1,074 free registers arrived at 178 to
+198 ps and every gated group at 195 to 210 ps: the builder hung each gate
+on the same level as the free registers' leaf buffers (its clock input at
+127 to 146 ps) and put one buffer of its own below it, so each gated group
+came later by the gate's own delay, about 20 ps at SS and 10 ps at FF.
+
+Three ways were tried on the development build (2026-12-21, placement
+parasitics in the clock stage unless marked):
+
+- Each gate's clock input moved to an earlier tap through a buffer of its
+  own. The earlier taps lie one level (about 45 ps) apart, so most gates
+  landed on the root net, 12 to 17 ps early, and the 28 buffers on the root
+  slowed the free registers by 11 ps. Dropped.
+- Each gate drove its registers itself: the buffer below it was taken out
+  and the gate sized (x2 to x5, R, L and SL) to the free registers' mean.
+  Every gate came within 6.4 ps of it, and the finished partition read
+  21.9 ps of skew at SS and 19.3 ps at FF. But sign-off's clock check then
+  failed the clock slew at TT (81.0 ps at ``u_lane1.operand_c[23]`` against
+  60 ps, 441 of 2,171 clock pins over), its electrical check two data pins
+  at SS (0.3248 ns against 0.32), and the project's flat timing read
+  -34.6 ps at SS on the scan-in path of ``u_pair3``'s first chain. Its
+  routing ECOs also left nine shorts beside register file B's read pins,
+  which the new reroute stage cleared. Dropped. The gates of two rows'
+  height (``ICGx4DC`` and larger) found no place between the taps.
+- The buffer stays below each gate and keeps driving the registers; the
+  gate is tried at each size (x2 to x5) and threshold voltage (R, L, SL),
+  then the buffer at each size no weaker than its own in any threshold
+  voltage, and each keeps the master that brings the registers' mean
+  latency nearest the free registers' at the worse repair corner. Every
+  gated group then lies within 7.9 ps of the free registers' mean, against
+  8.3 to 18.4 ps before; almost every gate takes ``ICGx2`` in SLVT. This is
+  the flow's step now (``gated_branch_gates``, ``gated_branch_buffers``).
+
 .. list-table::
    :header-rows: 1
 
