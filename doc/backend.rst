@@ -62,7 +62,7 @@ it and saves its own, so you can rerun any stage and look at any step.
      - ``flow/eco_final.tcl``
      - One more repair, for the slew limits that the test-mode hold
        buffers can break at SS: in ``func`` at SS and FF in the partition,
-       in ``capture`` at SS in the top, where the scan enable's tree is
+       in ``capture`` at SS and FF in the top, where the scan enable's tree is
        timed (``eco_final.odb``). A partition output whose net still breaks
        a slew limit gets a buffer next to its pin
    * - ``reroute``

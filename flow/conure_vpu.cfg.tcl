@@ -105,8 +105,11 @@ set eco_setup_margin 60
 set slew_margin 10
 # The final ECO round runs in capture at SS, where the scan enable's tree is
 # timed. Sign-off read 0.354 ns at SS on one of its nets, 155 um of wire from
-# a BUFx2 that the functional mode never times.
-set final_eco_corners SS
+# a BUFx2 that the functional mode never times. It runs at FF as well, so
+# that hold stays met there: a buffer that it put on a scan-in net for slew
+# at SS alone left the bank's first chain register 9.7 ps short of hold at
+# FF in shift and capture.
+set final_eco_corners {SS FF}
 set route_retries 2
 set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
