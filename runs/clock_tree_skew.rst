@@ -67,6 +67,22 @@ parasitics in the clock stage unless marked):
   8.3 to 18.4 ps before; almost every gate takes ``ICGx2`` in SLVT. This is
   the flow's step now (``gated_branch_gates``, ``gated_branch_buffers``).
 
+The chosen way was then built through sign-off. ``make signoff`` from a
+fresh clone of ``2961677`` ended ``SIGNOFF PASS`` (29 checks) for
+``vpu_pair`` and ``vpu_pair_shift``: 17.32 and 2.88 mW, setup +20.3 ps at
+SS, hold +11.1 ps at FF, clock slew and every electrical limit met, and the
+tree at 20.1 ps at SS and 24.5 ps at FF by ``make targets``. The top built
+on those views then missed hold by 9.7 ps at FF in shift and capture, at
+``u_spad.write_row[39]``, behind a buffer that the final ECO round had put
+on the scan-in net for a slew at SS, the only corner that round timed. The
+round now runs at SS and FF (commit ``9f81a94``), and the development
+sign-off of the top on that commit read ``SIGNOFF PASS`` (29 checks) in func, with the record
+written by that run, at 81.20 mW, setup +72.2 ps at SS and hold +10.3 ps
+at FF; the shift run passed every check but ``record``, whose shift figures
+the top's new synthesis moved (22,562 cells against 23,222, cell area 5,370
+against 5,561 um2) and which was not renewed. The top's tree spreads 39.0 ps
+at SS against its 40 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -90,6 +106,21 @@ parasitics in the clock stage unless marked):
      - 19.8
      - +32.0
      - +10.8
+   * - ``vpu_pair``, release 1.1 (sign-off)
+     - 32.0
+     - 23.6
+     - +16.6
+     - +10.2
+   * - ``vpu_pair``, gates as leaves (flow; dropped)
+     - 21.9
+     - 19.3
+     - +10.9
+     - +12.3
+   * - ``vpu_pair``, gate and buffer masters (sign-off, clone of ``2961677``)
+     - 20.1
+     - 24.5
+     - +20.3
+     - +11.1
    * - ``conure_vpu``, release 1.0 (sign-off)
      - 39.7
      - 30.4
@@ -115,6 +146,16 @@ parasitics in the clock stage unless marked):
      - 24.4
      - +38.4
      - +6.2
+   * - ``conure_vpu``, release 1.1 (sign-off)
+     - 33.6
+     - 32.7
+     - +57.0
+     - +9.0
+   * - ``conure_vpu``, final ECO at SS and FF (development sign-off of ``9f81a94``)
+     - 39.0
+     - 28.5
+     - +72.2
+     - +10.3
 
 Skew is the flow's clock report on extracted parasitics (``make targets``
 reads the same). Rows marked flow give the flow's finished timing on the

@@ -14,20 +14,25 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 512-bit memory channels, the reduction tree and the register ring. It is built
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
-**Status: release 1.1, every sign-off run and every release run passes;
-one project target misses.** In the release run of `make signoff` from a
-fresh clone of commit `cc4d1f6` ([runs/release_1.1.rst](runs/release_1.1.rst)),
-`vpu_pair` and `vpu_pair_shift` end `SIGNOFF PASS` (29 checks),
-`conure_vpu` and `conure_vpu_shift` end `SIGNOFF PASS` (30), and `signoff
-run --release` passes at both levels in both workloads. `make signoff`
-itself ends with status 2, because the partition's clock tree spreads
-32.0 ps at SS against the plan's 30 ps target. The figures come from that
-run; the commits after `cc4d1f6` change only documents, records and
-pictures. Release 1.1 recovers power at its causes (clock gates on the
-scratchpad banks and on registers that load on a condition, isolation of
-the units that an FMA stream leaves idle), nearly halves the top's hold
-buffers, and brings a single bump row within the flat analysis's 2.4% with
-each register file at the specification's 1.5 mW.
+**Status: release 1.1 is the latest release run; main meets its one missed
+target in development runs, and main's own release run is still to be
+made.** Release 1.1 (commit `cc4d1f6`,
+[runs/release_1.1.rst](runs/release_1.1.rst)) passes every sign-off and
+release run, and its `make signoff` ended with status 2 on one project
+target: the partition's clock tree spread 32.0 ps at SS against the plan's
+30 ps. Main now speeds up each gated branch of the partition's tree (commit
+`2961677`), adds a reroute stage after the last ECO, and repairs the top's
+last ECO round at FF as well (`9f81a94`). The partition's tree spreads
+20.1 ps at SS and 24.5 ps at FF, and the sign-off runs of both levels pass
+in both workloads (section [After release 1.1](#after-release-11)). Those
+runs come from a fresh clone of `2961677` (the partition) and from the
+development build of `9f81a94` (the top); the release run of main, about
+2.5 hours from a fresh clone, has not been made. Release 1.1 recovers power
+at its causes (clock gates on the scratchpad banks and on registers that
+load on a condition, isolation of the units that an FMA stream leaves
+idle), nearly halves the top's hold buffers, and brings a single bump row
+within the flat analysis's 2.4% with each register file at the
+specification's 1.5 mW.
 
 ## Releases
 
@@ -45,6 +50,60 @@ run's records. To rebuild a release, clone the repository, then:
 | 1.1 | `cc4d1f6` | `4bcabe6` | power recovery, the top's hold repair, the single row at 1.5 mW a register file ([runs/release_1.1.rst](runs/release_1.1.rst)) |
 
 [runs/releases.rst](runs/releases.rst) keeps the same list.
+
+## After release 1.1
+
+Main after release 1.1 changes the flow only; the RTL, the constraints and
+the grid are release 1.1's. Records: [runs/main_after_1.1.rst](runs/main_after_1.1.rst)
+(verdicts and report excerpts), [runs/clock_tree_skew.rst](runs/clock_tree_skew.rst),
+[runs/runs.csv](runs/runs.csv).
+
+- The partition's clock stage speeds up each gated branch: the gate is
+  tried at x2 to x5 and the buffer below it at each size no weaker than its
+  own, in R, L and SLVT, and each keeps the master that brings its
+  registers' mean latency nearest the free registers'. Letting each gate
+  drive its registers itself balanced the tree as well, but failed
+  sign-off's clock slew at TT (81.0 ps against 60) and was dropped.
+- A reroute stage after the last ECO routes again the nets in and around
+  any router marker; a trial layout had nine shorts there, and the stage
+  passes a clean layout through.
+- The top's last ECO round repairs at FF as well as SS: at SS alone it left
+  one bank chain register 9.7 ps short of hold at FF in shift and capture.
+
+| Figure | Release 1.1 | Main | Run on main |
+|---|---|---|---|
+| Partition tree skew, SS / FF (30 ps) | **32.0** / 23.6 ps | 20.1 / 24.5 ps | `make targets`, development build of `9f81a94` |
+| Top tree skew, SS / FF (40 ps) | 33.6 / 32.7 ps | 39.0 / 28.5 ps | `make targets`, same build |
+| Partition sign-off, func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `make signoff` in a fresh clone of `2961677` |
+| Partition power, func / shift | 17.29 / 2.88 mW | 17.32 / 2.88 mW | same runs |
+| Partition setup at SS, hold at FF | +16.6, +10.2 ps | +20.3, +11.1 ps | same runs |
+| Top sign-off, func / shift | PASS 30 / PASS 30 | PASS 29 / 29 passed, `record` failed | development build of `9f81a94` |
+| Top power, func / shift | 81.25 / 22.11 mW | 81.20 / 22.01 mW | same runs |
+| Top setup at SS, hold at FF | +57.0, +9.0 ps | +72.2, +10.3 ps | same runs |
+| Top IR, two rows, func / shift (1.9%) | 0.79 / 0.94%, 0.45 / 0.38% | 0.81 / 0.92%, 0.42 / 0.38% | same runs |
+| Top IR, one row (1.9%) | 1.73 / 2.20% | 1.73 / 2.20% (`tool:` row) | `conure_vpu_single`, same build |
+| Flat timing, func SS setup / FF hold | +10.0 / +8.8 ps | +7.2 / +8.9 ps | `make flat-timing`, same build |
+| Flat timing, shift and capture FF hold | +8.5 ps | +10.7 ps | same |
+| Flat IR, two rows, func / shift (2.4%) | 1.79 / 1.95%, 0.74 / 0.63% | 1.80 / 1.94%, 0.68 / 0.62% | `make flat-ir`, same build |
+| Flat IR, one row, 1.5 mW a register file (2.4%) | 2.17 / 2.36% | 2.09 / 2.37% | `make flat-ir-single`, same build |
+| Shift simulation, four-state reset check | 64 / 0, 20 / 0 | 64 / 0, 20 / 0 | `make scan-sim xsim`, same build |
+| Hold-buffer area, partition / top (10%) | 1.64% / 5.17% | 1.41% / 4.29% | `make targets`, same build |
+
+The top's func run wrote the record (`--record`). The top's shift run
+passed every check but `record`: the top was synthesized again on the new
+partition views (22,562 cells against 23,222), which moved three recorded
+figures of the shift workload (synthesized cells, cell area 5,370 against
+5,561 um2, excepted endpoints 328 against 330) past 2%; the shift
+workload's record has not been renewed yet, so that run reads `SIGNOFF
+FAIL` on `record` alone. The partition runs of the fresh clone are `make
+signoff`'s own; of the
+`--release` runs started beside them, `vpu_pair_shift` passed (29) and
+`vpu_pair` stopped with a sign-off error, because it was also asked to
+write the record, which a release run may not do. The record was then
+written by runs of the development build on the same layout (identical
+DEF and GDS by md5). The top's runs in that clone came from the layout
+before the last fix and were stopped. CI (`make ci`) on a fresh clone of
+`9f81a94` with an empty home: 15 passed, 0 failed in 1,932 s.
 
 ## Release 1.1 against release 1.0.1
 
@@ -88,7 +147,7 @@ single-row flat figure at 1.5 mW, which comes from a rebuild of `dff0b96`.
 | SLVT share | at most 35% of cells | 10.4% partition, 1.5% top | release `make targets` |
 | Hold-buffer area | under 10% of cell area | 1.64% partition, 5.17% top | release `make targets` |
 | Clock skew, top tree | 40 ps | 33.6 ps at SS, 32.7 ps at FF | release `make targets` |
-| Clock skew, partition tree | 30 ps | **32.0 ps at SS (missed)**, 23.6 ps at FF | release `make targets` |
+| Clock skew, partition tree | 30 ps | **32.0 ps at SS (missed)**, 23.6 ps at FF; main: 20.1 ps and 24.5 ps | release `make targets`; main: development build of `9f81a94` |
 | M6 power share over the middle of the strip | at most 30% | 20.1% | floorplan check |
 | Scan chains | 40, within 2% per phase | 40 | `make chain-defs` |
 | Shift simulation through every chain | passes | 64 passed, 0 failed | release `make scan-sim` |
@@ -96,6 +155,13 @@ single-row flat figure at 1.5 mW, which comes from a rebuild of `dff0b96`.
 | Testbench, coverage, mutants | pass | pass at both levels | release sign-off |
 
 ## What is closed and what is open
+
+Closed on main after release 1.1, in development runs (section
+[After release 1.1](#after-release-11)):
+
+- The partition's clock tree spreads 20.1 ps at SS and 24.5 ps at FF
+  against the plan's 30 ps, with every gated branch sped up by its gate's
+  and buffer's masters; both levels pass sign-off in both workloads.
 
 Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
 [runs/conure_vpu_hold_repair.rst](runs/conure_vpu_hold_repair.rst),
@@ -116,7 +182,9 @@ Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
   add to a macro's power, so the top's single-row run still reads 1.73%
   and 2.20% against 1.9% (1.18% and 1.33% with the partitions counted at
   1.5 mW register files). That row stays in `signoff/pending` with reason
-  `tool:`, and the flat run stands in as the project's own check. The
+  `tool:`, and the flat run stands in as the project's own check. Tried
+  again on main with sign-off 1.6d: the same 1.73% and 2.20%; its `[power]`
+  key still adds to a macro's power and cannot set it. The
   integration notes allow a single row once the register files are
   characterized at or under 1.5 mW.
 - The plan's clock gating and grid were reviewed against the
@@ -124,11 +192,18 @@ Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- The partition's clock tree spreads 32.0 ps at SS against the plan's
-  30 ps (28.3 ps in release 1.0.1), so `make signoff` ends with status 2 on
-  `make targets`. The eleven new clock gates of the partition add gated
-  branches that the tree builder balances coarsely. Sign-off's own clock
-  checks pass, and flat timing meets setup and hold in every mode.
+- Main's release run. The partition's tree meets the plan's 30 ps on main
+  (20.1 ps at SS), and both levels' sign-off runs pass there, but those runs
+  come from a fresh clone of `2961677` (the partition) and the development
+  build of `9f81a94` (the top), not from one fresh clone of main, and no
+  `signoff run --release` of the top has been made on main. Release 1.1's
+  `make signoff` still ends with status 2 on the partition's tree.
+- The top's shift run on main fails `record` only: three figures of the
+  shift workload's record (synthesized cells, cell area, excepted
+  endpoints) moved with the top's new synthesis, and a `--record` run of
+  that workload has not been made.
+- The top's tree now spreads 39.0 ps at SS against its 40 ps (33.6 ps in
+  release 1.1); it was not tuned again.
 
 - At the register files' view power the single row misses the top's 1.9%
   (VSS 2.20%) and the flat 2.4% (VSS 4.47%); a tile with such register files
@@ -189,8 +264,8 @@ sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
 equivalence proof of the placed partition, and the early sign-off of both
-levels. On a fresh clone of commit `006a604`, with an empty home, all 15
-passed in 1,038 s.
+levels. On a fresh clone of commit `9f81a94`, with an empty home, all 15
+passed in 1,932 s (1,038 s on `006a604`, on an idle machine).
 
 `make` builds both levels to GDS, the hand-off views and the pictures
 (`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC per level
