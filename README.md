@@ -23,8 +23,9 @@ target: the partition's clock tree spread 32.0 ps at SS against the plan's
 30 ps. Main now speeds up each gated branch of the partition's tree (commit
 `2961677`), adds a reroute stage after the last ECO, and repairs the top's
 last ECO round at FF as well (`9f81a94`). The partition's tree spreads
-20.1 ps at SS and 24.5 ps at FF, and the sign-off runs of both levels pass
-in both workloads (section [After release 1.1](#after-release-11)). Those
+20.1 ps at SS and 24.5 ps at FF; the partition passes sign-off in both
+workloads and the top in func, while the top's shift run fails its record
+alone, which was not renewed (section [After release 1.1](#after-release-11)). Those
 runs come from a fresh clone of `2961677` (the partition) and from the
 development build of `9f81a94` (the top); the release run of main, about
 2.5 hours from a fresh clone, has not been made. Release 1.1 recovers power
@@ -77,7 +78,7 @@ the grid are release 1.1's. Records: [runs/main_after_1.1.rst](runs/main_after_1
 | Partition sign-off, func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `make signoff` in a fresh clone of `2961677` |
 | Partition power, func / shift | 17.29 / 2.88 mW | 17.32 / 2.88 mW | same runs |
 | Partition setup at SS, hold at FF | +16.6, +10.2 ps | +20.3, +11.1 ps | same runs |
-| Top sign-off, func / shift | PASS 30 / PASS 30 | PASS 29 / 29 passed, `record` failed | development build of `9f81a94` |
+| Top sign-off, func / shift | PASS 30 / PASS 30 | PASS 29 (recording, so no `record` check) / 29 passed, `record` failed | development build of `9f81a94` |
 | Top power, func / shift | 81.25 / 22.11 mW | 81.20 / 22.01 mW | same runs |
 | Top setup at SS, hold at FF | +57.0, +9.0 ps | +72.2, +10.3 ps | same runs |
 | Top IR, two rows, func / shift (1.9%) | 0.79 / 0.94%, 0.45 / 0.38% | 0.81 / 0.92%, 0.42 / 0.38% | same runs |
@@ -161,7 +162,8 @@ Closed on main after release 1.1, in development runs (section
 
 - The partition's clock tree spreads 20.1 ps at SS and 24.5 ps at FF
   against the plan's 30 ps, with every gated branch sped up by its gate's
-  and buffer's masters; both levels pass sign-off in both workloads.
+  and buffer's masters; the partition passes sign-off in both workloads
+  and the top in func (its shift run fails only the record).
 
 Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
 [runs/conure_vpu_hold_repair.rst](runs/conure_vpu_hold_repair.rst),
