@@ -428,7 +428,12 @@ module vpu_ring_node_tb;
           ring_rst_n = 1'b1;
         end
       join
+      // The answer to the cut write, if any, can leave the node later than
+      // any fixed number of cycles, since ring_out_ready is random; the node
+      // takes a new frame only once that answer is gone
       repeat (10) @(posedge ring_clk);
+      wait_ring_ready();
+      expect_true(ring_in_ready, "node ready again after a short reset");
       expect_true(accesses - accesses_before <= 1, $sformatf("%0d accesses with a %0d ps ring reset", accesses - accesses_before, width));
       expect_true(!scratch_writes.exists(marker) || scratch_writes[marker] == 1, "write cut by a short reset performed at most once");
       done_count += accesses - accesses_before;

@@ -164,6 +164,16 @@ Closed on main after release 1.1, in development runs (section
   against the plan's 30 ps, with every gated branch sped up by its gate's
   and buffer's masters; the partition passes sign-off in both workloads
   and the top in func (its shift run fails only the record).
+- The four-state run of the ring node's unit test
+  (`tools/unit/top_units_poppy.sh`) failed 39 of 788 checks in its short
+  ring-reset case. The cause was the test's own: it counted the answer to
+  the cut write within a fixed ten ring cycles while `ring_out_ready` is
+  random, so one answer that left a cycle later was taken for the next
+  access's, and every check after it was off by one. The test now waits
+  until the node takes frames again, which it does only once that answer
+  is gone. Both simulators pass it (four-state 859 checks, Verilator 858),
+  and it still fails on a crossing that performs a request again after a
+  short reset (93 failed checks). The RTL is unchanged.
 
 Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
 [runs/conure_vpu_hold_repair.rst](runs/conure_vpu_hold_repair.rst),
@@ -219,10 +229,6 @@ Open, with figures in `signoff/pending` and `runs/`:
   data registers between gated subtrees. A third grid attempt for the single
   row (six M6 sets over `u_pair3`) was built wrongly (its keepouts dropped
   the base M6 straps) and not repeated.
-- The simulator's four-state run of the ring node's unit test
-  (`tools/unit/top_units_poppy.sh`) fails 39 of 788 checks in its short
-  ring-reset case, at release 1.0.1's RTL as at this one; the same test
-  passes in Verilator. It is not in CI.
 - Across the five clock domains the strip's registers spread 69.8 ps at
   SS (49.3 ps at FF); no target bounds the flat figure.
 - Mutant 29 of sign-off's top (`test_mode` into the ring clock mux) survives
