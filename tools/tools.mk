@@ -19,3 +19,7 @@ SIMULATE = poppy sim
 # Equivalence of a level's netlist to its RTL, by eqcheck with the job in
 # equivalence.yaml
 EQUIVALENCE = tools/equivalence.sh
+
+# Four-state unit tests in Poppy, each a script that exits non-zero on a
+# failed check
+UNIT_FOUR_STATE = tools/unit/pair_poppy.sh tools/unit/fma_poppy.sh tools/unit/sim_seq.sh tools/unit/top_units_poppy.sh

@@ -7,7 +7,8 @@ out=$root/build/fma/poppy
 mkdir -p "$out"
 cd "$out"
 
-sources=("$root/rtl/vpu_fma.sv" "$root/rtl/vpu_fma_core.sv" "$root/tests/unit/vpu_fma_tb.sv")
+sources=("$root/rtl/vpu_fma.sv" "$root/rtl/vpu_fma_core.sv" "$root/rtl/vpu_clock_gate.sv"
+         "$root/tb/models/ICGx2_ASAP7_75t_R.v" "$root/tests/unit/vpu_fma_tb.sv")
 vectors=$root/tests/cases/fma_vectors.hex
 
 # Registers start as x in four states, then at drawn values in two
