@@ -204,6 +204,19 @@ ci-top-synth: $(RTL) $(wildcard constraints/conure_vpu_*.sdc) flow/conure_vpu.cf
 ci:
 	@tests/ci.sh
 
+# Unit tests of the units and levels in Verilator, and in four states; each
+# script runs and the target fails if any of them fails
+UNIT_TESTS := tests/unit/run_pair.sh tests/unit/run_fma.sh tests/unit/run_seq.sh tests/unit/run_top_units.sh
+.PHONY: unit unit-four-state
+unit unit-four-state:
+	@status=0; \
+	for script in $(if $(filter unit,$@),$(UNIT_TESTS),$(UNIT_FOUR_STATE)); do \
+		log=build/unit/$$(basename $$script .sh).log; mkdir -p build/unit; \
+		if bash $$script > $$log 2>&1; then echo "$@: $$script passed"; \
+		else echo "$@: $$script FAILED, log $$log"; tail -20 $$log; status=1; fi; \
+	done; \
+	exit $$status
+
 # IR estimate of a level's grid at its placed or finished stage, with the
 # instance powers of an earlier sign-off power run and the feed points of a
 # [power] include. The solver of the place-and-route tool spreads a macro's

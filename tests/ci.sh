@@ -115,6 +115,10 @@ step "cases match their generator" check_cases
 # Check that the power-up reset sequence clears every start state
 step "power-up reset sequence" env POWERUP_OUT=build/ci/powerup tests/powerup/run.sh
 
+# Unit tests of the units and levels, two-state and four-state
+step "unit tests" make unit
+step "four-state unit tests" make unit-four-state
+
 # Check sources and bench of each level, then the bench's coverage and its
 # catch of mutants
 for level in vpu_pair conure_vpu; do

@@ -266,8 +266,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs 15 steps: a dry run of `make signoff` that must print the recipe
+It runs 17 steps: a dry run of `make signoff` that must print the recipe
 and start nothing, the reference model and cases, the power-up reset test,
+the unit tests (`make unit`, and `make unit-four-state` in four states),
 sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
