@@ -18,19 +18,19 @@ conure_vpu,wire_length_um,439361
 conure_vpu_shift,bench_fma_per_kcycle,1000
 conure_vpu_shift,bench_window_end_ns,8377
 conure_vpu_shift,bench_window_start_ns,6857
-conure_vpu_shift,cell_area_um2,5561.22
+conure_vpu_shift,cell_area_um2,5369.93
 conure_vpu_shift,core_area_um2,26333
 conure_vpu_shift,die_area_um2,39267.7
-conure_vpu_shift,excepted_endpoints,330
+conure_vpu_shift,excepted_endpoints,328
 conure_vpu_shift,exceptions,11
-conure_vpu_shift,hold_slack_ns,0.008952
+conure_vpu_shift,hold_slack_ns,0.010283
 conure_vpu_shift,max_delays_ns,1.176
 conure_vpu_shift,period_ns,1.176
-conure_vpu_shift,power_mw,22.1088
-conure_vpu_shift,setup_slack_ns,0.056961
-conure_vpu_shift,synth_cells,23222
+conure_vpu_shift,power_mw,22.0072
+conure_vpu_shift,setup_slack_ns,0.072228
+conure_vpu_shift,synth_cells,22562
 conure_vpu_shift,timed_endpoints,57769
-conure_vpu_shift,wire_length_um,437304
+conure_vpu_shift,wire_length_um,439361
 vpu_pair,bench_fma_per_kcycle,1000
 vpu_pair,bench_window_end_ns,8377
 vpu_pair,bench_window_start_ns,6857

@@ -78,7 +78,7 @@ the grid are release 1.1's. Records: [runs/main_after_1.1.rst](runs/main_after_1
 | Partition sign-off, func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `make signoff` in a fresh clone of `2961677` |
 | Partition power, func / shift | 17.29 / 2.88 mW | 17.32 / 2.88 mW | same runs |
 | Partition setup at SS, hold at FF | +16.6, +10.2 ps | +20.3, +11.1 ps | same runs |
-| Top sign-off, func / shift | PASS 30 / PASS 30 | PASS 29 (recording, so no `record` check) / 29 passed, `record` failed | development build of `9f81a94` |
+| Top sign-off, func / shift | PASS 30 / PASS 30 | PASS 29 / PASS 29 (both recording, so no `record` check; before its record run the shift run failed `record` alone) | development build of `9f81a94` |
 | Top power, func / shift | 81.25 / 22.11 mW | 81.20 / 22.01 mW | same runs |
 | Top setup at SS, hold at FF | +57.0, +9.0 ps | +72.2, +10.3 ps | same runs |
 | Top IR, two rows, func / shift (1.9%) | 0.79 / 0.94%, 0.45 / 0.38% | 0.81 / 0.92%, 0.42 / 0.38% | same runs |
@@ -95,8 +95,8 @@ passed every check but `record`: the top was synthesized again on the new
 partition views (22,562 cells against 23,222), which moved three recorded
 figures of the shift workload (synthesized cells, cell area 5,370 against
 5,561 um2, excepted endpoints 328 against 330) past 2%; the shift
-workload's record has not been renewed yet, so that run reads `SIGNOFF
-FAIL` on `record` alone. The partition runs of the fresh clone are `make
+workload's record was then renewed by a `--record` run of that workload
+on the same layout (`SIGNOFF PASS`, 29 passed, 53 minutes at `-j 8`). The partition runs of the fresh clone are `make
 signoff`'s own; of the
 `--release` runs started beside them, `vpu_pair_shift` passed (29) and
 `vpu_pair` stopped with a sign-off error, because it was also asked to
@@ -163,7 +163,9 @@ Closed on main after release 1.1, in development runs (section
 - The partition's clock tree spreads 20.1 ps at SS and 24.5 ps at FF
   against the plan's 30 ps, with every gated branch sped up by its gate's
   and buffer's masters; the partition passes sign-off in both workloads
-  and the top in func (its shift run fails only the record).
+  and the top in both (its shift run renewed the shift workload's record,
+  `SIGNOFF PASS` with 29 passed; the record had kept release 1.1's
+  synthesized cells, cell area and excepted endpoints).
 - The four-state run of the ring node's unit test
   (`tools/unit/top_units_poppy.sh`) failed 39 of 788 checks in its short
   ring-reset case. The cause was the test's own: it counted the answer to
@@ -210,10 +212,6 @@ Open, with figures in `signoff/pending` and `runs/`:
   build of `9f81a94` (the top), not from one fresh clone of main, and no
   `signoff run --release` of the top has been made on main. Release 1.1's
   `make signoff` still ends with status 2 on the partition's tree.
-- The top's shift run on main fails `record` only: three figures of the
-  shift workload's record (synthesized cells, cell area, excepted
-  endpoints) moved with the top's new synthesis, and a `--record` run of
-  that workload has not been made.
 - The top's tree now spreads 39.0 ps at SS against its 40 ps (33.6 ps in
   release 1.1); it was not tuned again.
 
