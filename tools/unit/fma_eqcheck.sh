@@ -13,11 +13,14 @@ if [[ ! -f $work/vpu_fma.v || ! -d $work/stages ]]; then
 fi
 mkdir -p "$work/eq"
 
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# The clock gates are cells of the sequential library on both sides
 echo "fma_eqcheck: writing the reference"
-gatesyn ref --top vpu_fma -o "$work/eq/ref.v" "$root/rtl/vpu_fma.sv" "$root/rtl/vpu_fma_core.sv"
+gatesyn ref --top vpu_fma --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" -o "$work/eq/ref.v" \
+  "$root/rtl/vpu_fma.sv" "$root/rtl/vpu_fma_core.sv" "$root/rtl/vpu_clock_gate.sv"
 cp "$work/vpu_fma.v" "$work/eq/net.v"
 
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs="'$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib', '$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib'"
 for vt in RVT LVT; do
   libs+=", '$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz'"

@@ -40,7 +40,7 @@ if {$gated} {
 
 # Design
 set_design_rules -same_polarity
-read_rtl -top vpu_fma $root/rtl/vpu_fma.sv $root/rtl/vpu_fma_core.sv
+read_rtl -top vpu_fma $root/rtl/vpu_fma.sv $root/rtl/vpu_fma_core.sv $root/rtl/vpu_clock_gate.sv
 read_sdc $root/tests/unit/vpu_fma.sdc
 if {$stage_ps ne ""} {
   set_clock_uncertainty -setup [expr {1176 - $stage_ps}] [get_clocks clk]
