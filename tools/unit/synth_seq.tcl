@@ -17,6 +17,7 @@ set_thread_count 4
 
 read_rtl -top vpu_sequencer [concat \
   [file join $root rtl vpu_sequencer.sv] \
+  [file join $root rtl vpu_clock_gate.sv] \
   [lsort [glob [file join $root rtl vpu_seq_*.sv]]]]
 
 set period 1176
