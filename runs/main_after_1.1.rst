@@ -113,3 +113,19 @@ Project checks
 The layout pictures in ``runs/`` are still release 1.1's; main's layouts
 differ from them in the partition's clock tree and the repairs that follow
 it.
+
+Shift record and release
+------------------------
+
+The shift workload's record was then renewed by ``signoff run
+signoff/conure_vpu.toml -D power=shift --record -j 8`` on the same
+development build (53 minutes):
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS conure_vpu_shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release 1.1.1 (``runs/release_1.1.1.rst``) is main's release run that these
+runs led to, from a fresh clone of ``b251329``; its finished DEF of each
+level equals this build's by md5.

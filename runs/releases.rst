@@ -40,3 +40,11 @@ The repository carries no tags, so a release is named by its commit alone.
        bump row at 1.5 mW a register file by the flat check (a ``tool:``
        row in sign-off); ``make signoff`` ended with status 2 on the
        partition's tree-skew target (``runs/release_1.1.rst``)
+   * - 1.1.1
+     - ``b251329``
+     - the commit that adds ``runs/release_1.1.1.rst``
+     - Both levels in both workloads with the partition's clock tree within
+       the plan's 30 ps (20.1 ps at SS); ``make signoff`` ended with status
+       0 and every sign-off and release run passed; the single bump row at
+       1.5 mW a register file by the flat check (a ``tool:`` row in
+       sign-off) (``runs/release_1.1.1.rst``)

@@ -72,3 +72,4 @@ release_1.1,both,signoff,57.0,0,9.0,0,0,5561,make signoff from a fresh clone of 
 vpu_pair_s09,vpu_pair,finish,10.9,0,19.2,0,0,2622,trial: each clock gate drives its registers (buffer below it taken out; x2 to x5 in R L SL): tree skew 21.9 ps at SS; sign-off failed clock slew at TT (81.0 ps against 60 at 441 pins) and two data slews at SS; eco_final left 9 shorts that the reroute stage cleared; dropped
 vpu_pair_s10,vpu_pair,finish,10.0,0,29.3,0,0,2644,gated branches sped up by the gate's and the buffer's masters (buffer kept): tree skew 20.1 ps at SS and 24.5 ps at FF; make signoff from a fresh clone of 2961677: vpu_pair and vpu_pair_shift PASS 29 at 17.320 and 2.882 mW
 conure_vpu_s10,conure_vpu,finish,61.4,0,10.7,0,0,5370,final ECO round in capture at SS and FF on the views of vpu_pair_s10 (at SS alone it left u_spad.write_row[39] 9.7 ps short of hold at FF in shift and capture); top tree skew 39.0 ps at SS; development sign-off of 9f81a94: conure_vpu PASS 29 at 81.20 mW with the record written; conure_vpu_shift 29 passed and record failed (shift figures not renewed)
+release_1.1.1,both,signoff,72.2,0,10.3,0,0,5370,make signoff from a fresh clone of b251329: status 0 in 11374 s; vpu_pair and vpu_pair_shift PASS 29 at 17.32 and 2.88 mW; conure_vpu and conure_vpu_shift PASS 30 at 81.20 and 22.01 mW; signoff run --release PASS on both levels in both workloads; partition tree skew 20.1 ps at SS; top 39.0 ps; flat IR 1.80% and 1.94%; single row flat at 1.5 mW 2.09% and 2.37%

@@ -14,26 +14,24 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 512-bit memory channels, the reduction tree and the register ring. It is built
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
-**Status: release 1.1 is the latest release run; main meets its one missed
-target in development runs, and main's own release run is still to be
-made.** Release 1.1 (commit `cc4d1f6`,
-[runs/release_1.1.rst](runs/release_1.1.rst)) passes every sign-off and
-release run, and its `make signoff` ended with status 2 on one project
-target: the partition's clock tree spread 32.0 ps at SS against the plan's
-30 ps. Main now speeds up each gated branch of the partition's tree (commit
-`2961677`), adds a reroute stage after the last ECO, and repairs the top's
-last ECO round at FF as well (`9f81a94`). The partition's tree spreads
-20.1 ps at SS and 24.5 ps at FF; the partition passes sign-off in both
-workloads and the top in func, while the top's shift run fails its record
-alone, which was not renewed (section [After release 1.1](#after-release-11)). Those
-runs come from a fresh clone of `2961677` (the partition) and from the
-development build of `9f81a94` (the top); the release run of main, about
-2.5 hours from a fresh clone, has not been made. Release 1.1 recovers power
-at its causes (clock gates on the scratchpad banks and on registers that
-load on a condition, isolation of the units that an FMA stream leaves
-idle), nearly halves the top's hold buffers, and brings a single bump row
-within the flat analysis's 2.4% with each register file at the
-specification's 1.5 mW.
+**Status: release 1.1.1 (commit `b251329`,
+[runs/release_1.1.1.rst](runs/release_1.1.1.rst)) signs off both levels in
+both power workloads.** From one fresh clone, `make signoff` ended with
+status 0 (every project check and target met), and every sign-off run and
+every `signoff run --release` of both levels in both workloads read
+`SIGNOFF PASS`. It keeps release 1.1's RTL, constraints and grid and
+changes the flow: each gated branch of the partition's clock tree is sped
+up by its gate's and buffer's masters (tree skew 20.1 ps at SS against the
+plan's 30 ps, where release 1.1 missed with 32.0 ps), a reroute stage
+follows the last ECO, and the top's last ECO round repairs at FF as well as
+SS. Release 1.1 recovered power at its causes (clock gates on the
+scratchpad banks and on registers that load on a condition, isolation of
+the units that an FMA stream leaves idle), nearly halved the top's hold
+buffers, and brought a single bump row within the flat analysis's 2.4%
+with each register file at the specification's 1.5 mW. What stays open is
+listed under [What is closed and what is open](#what-is-closed-and-what-is-open);
+the single bump row at the register files' view power is a `tool:` row of
+sign-off's.
 
 ## Releases
 
@@ -49,15 +47,17 @@ run's records. To rebuild a release, clone the repository, then:
 | 1.0 | `511e8cd` (`7febcf9`) | `f4a4fb0` | both levels in both workloads ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | `8b4c92b` | `dff0b96` | the GDS inside the outline, the tree targets, the flat IR with two rows ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
 | 1.1 | `cc4d1f6` | `4bcabe6` | power recovery, the top's hold repair, the single row at 1.5 mW a register file ([runs/release_1.1.rst](runs/release_1.1.rst)) |
+| 1.1.1 | `b251329` | the commit that adds [runs/release_1.1.1.rst](runs/release_1.1.1.rst) | release 1.1 with the partition's tree within 30 ps; `make signoff` status 0, every run and release run passes ([runs/release_1.1.1.rst](runs/release_1.1.1.rst)) |
 
 [runs/releases.rst](runs/releases.rst) keeps the same list.
 
-## After release 1.1
+## Release 1.1.1 against release 1.1
 
-Main after release 1.1 changes the flow only; the RTL, the constraints and
-the grid are release 1.1's. Records: [runs/main_after_1.1.rst](runs/main_after_1.1.rst)
-(verdicts and report excerpts), [runs/clock_tree_skew.rst](runs/clock_tree_skew.rst),
-[runs/runs.csv](runs/runs.csv).
+Release 1.1.1 changes the flow only; the RTL, the constraints and the grid
+are release 1.1's. Records: [runs/release_1.1.1.rst](runs/release_1.1.1.rst)
+(the release run), [runs/main_after_1.1.rst](runs/main_after_1.1.rst) (the
+development runs before it), [runs/clock_tree_skew.rst](runs/clock_tree_skew.rst)
+(the attempts on the partition's tree), [runs/runs.csv](runs/runs.csv).
 
 - The partition's clock stage speeds up each gated branch: the gate is
   tried at x2 to x5 and the buffer below it at each size no weaker than its
@@ -70,41 +70,43 @@ the grid are release 1.1's. Records: [runs/main_after_1.1.rst](runs/main_after_1
   passes a clean layout through.
 - The top's last ECO round repairs at FF as well as SS: at SS alone it left
   one bank chain register 9.7 ps short of hold at FF in shift and capture.
+- The top was synthesized again on the partition's new views, and the
+  shift workload's record was renewed on that layout.
 
-| Figure | Release 1.1 | Main | Run on main |
+Every figure of release 1.1.1 below is from its release run (a fresh clone
+of `b251329`, [runs/release_1.1.1.rst](runs/release_1.1.1.rst)).
+
+| Figure | Release 1.1 | Release 1.1.1 | Run of release 1.1.1 |
 |---|---|---|---|
-| Partition tree skew, SS / FF (30 ps) | **32.0** / 23.6 ps | 20.1 / 24.5 ps | `make targets`, development build of `9f81a94` |
-| Top tree skew, SS / FF (40 ps) | 33.6 / 32.7 ps | 39.0 / 28.5 ps | `make targets`, same build |
-| Partition sign-off, func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `make signoff` in a fresh clone of `2961677` |
-| Partition power, func / shift | 17.29 / 2.88 mW | 17.32 / 2.88 mW | same runs |
-| Partition setup at SS, hold at FF | +16.6, +10.2 ps | +20.3, +11.1 ps | same runs |
-| Top sign-off, func / shift | PASS 30 / PASS 30 | PASS 29 / PASS 29 (both recording, so no `record` check; before its record run the shift run failed `record` alone) | development build of `9f81a94` |
-| Top power, func / shift | 81.25 / 22.11 mW | 81.20 / 22.01 mW | same runs |
-| Top setup at SS, hold at FF | +57.0, +9.0 ps | +72.2, +10.3 ps | same runs |
-| Top IR, two rows, func / shift (1.9%) | 0.79 / 0.94%, 0.45 / 0.38% | 0.81 / 0.92%, 0.42 / 0.38% | same runs |
-| Top IR, one row (1.9%) | 1.73 / 2.20% | 1.73 / 2.20% (`tool:` row) | `conure_vpu_single`, same build |
-| Flat timing, func SS setup / FF hold | +10.0 / +8.8 ps | +7.2 / +8.9 ps | `make flat-timing`, same build |
-| Flat timing, shift and capture FF hold | +8.5 ps | +10.7 ps | same |
-| Flat IR, two rows, func / shift (2.4%) | 1.79 / 1.95%, 0.74 / 0.63% | 1.80 / 1.94%, 0.68 / 0.62% | `make flat-ir`, same build |
-| Flat IR, one row, 1.5 mW a register file (2.4%) | 2.17 / 2.36% | 2.09 / 2.37% | `make flat-ir-single`, same build |
-| Shift simulation, four-state reset check | 64 / 0, 20 / 0 | 64 / 0, 20 / 0 | `make scan-sim xsim`, same build |
-| Hold-buffer area, partition / top (10%) | 1.64% / 5.17% | 1.41% / 4.29% | `make targets`, same build |
+| `make signoff` status | 2 (partition tree skew) | 0 | `make signoff` |
+| Partition tree skew, SS / FF (30 ps) | **32.0** / 23.6 ps | 20.1 / 24.5 ps | `make targets` |
+| Top tree skew, SS / FF (40 ps) | 33.6 / 32.7 ps | 39.0 / 28.5 ps | `make targets` |
+| Sign-off, partition func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `vpu_pair`, `vpu_pair_shift`, and with `--release` |
+| Sign-off, top func / shift | PASS 30 / PASS 30 | PASS 30 / PASS 30 | `conure_vpu`, `conure_vpu_shift`, and with `--release` |
+| Power, partition, func / shift | 17.29 / 2.88 mW | 17.32 / 2.88 mW | `vpu_pair`, `vpu_pair_shift` |
+| Power, whole unit, func / shift | 81.25 / 22.11 mW | 81.20 / 22.01 mW | `conure_vpu`, `conure_vpu_shift` |
+| Setup at SS, hold at FF, partition | +16.6, +10.2 ps | +20.3, +11.1 ps | `vpu_pair` |
+| Setup at SS, hold at FF, top | +57.0, +9.0 ps | +72.2, +10.3 ps | `conure_vpu` |
+| IR, partition, func, VDD / VSS (0.5%) | 0.39% / 0.38% | 0.40% / 0.38% | `vpu_pair` |
+| IR, top, two rows, func (1.9%) | 0.79% / 0.94% | 0.81% / 0.92% | `conure_vpu` |
+| IR, top, two rows, shift (1.9%) | 0.45% / 0.38% | 0.42% / 0.38% | `conure_vpu_shift` |
+| IR, top, one row (1.9%) | 1.73% / 2.20% | 1.73% / 2.20% (`tool:` row) | `conure_vpu_single` |
+| IR, flat, two rows, func (2.4%) | 1.79% / 1.95% | 1.80% / 1.94% | `make flat-ir` |
+| IR, flat, two rows, shift (2.4%) | 0.74% / 0.63% | 0.68% / 0.62% | `make flat-ir` |
+| IR, flat, one row, views' power (2.4%) | 3.71% / 4.47% | 3.69% / 4.48% | `make flat-ir` (reported only) |
+| IR, flat, one row, 1.5 mW a register file (2.4%) | 2.17% / 2.36% | 2.09% / 2.37% | `make flat-ir-single` |
+| Flat timing, func SS setup / FF hold | +10.0 / +8.8 ps | +7.2 / +8.9 ps | `make flat-timing` |
+| Flat timing, shift and capture FF hold | +8.5 ps | +10.7 ps | `make flat-timing` |
+| Flat clock spread of the strip, SS / FF | 69.8 / 49.3 ps | 62.7 / 56.7 ps | `make flat-timing` (no target) |
+| Synthesized cells, partition / top | 17,738 / 23,222 | 17,738 / 22,562 | sign-off `size` |
+| Cell area, partition / top | 2,627 / 5,561 um2 | 2,644 / 5,370 um2 | sign-off `placement` |
+| Placed cells, partition / top | 19,823 / 38,427 | 19,838 / 35,222 | `make targets` (cells without fill and taps) |
+| Hold buffers, partition / top (10% of area) | 1.64% / 5.17% (4,329 cells) | 1.41% / 4.29% (3,370 cells) | `make targets` |
+| Shift simulation, four-state reset check | 64 / 0, 20 / 0 | 64 / 0, 20 / 0 | `make scan-sim xsim` |
 
-The top's func run wrote the record (`--record`). The top's shift run
-passed every check but `record`: the top was synthesized again on the new
-partition views (22,562 cells against 23,222), which moved three recorded
-figures of the shift workload (synthesized cells, cell area 5,370 against
-5,561 um2, excepted endpoints 328 against 330) past 2%; the shift
-workload's record was then renewed by a `--record` run of that workload
-on the same layout (`SIGNOFF PASS`, 29 passed, 53 minutes at `-j 8`). The partition runs of the fresh clone are `make
-signoff`'s own; of the
-`--release` runs started beside them, `vpu_pair_shift` passed (29) and
-`vpu_pair` stopped with a sign-off error, because it was also asked to
-write the record, which a release run may not do. The record was then
-written by runs of the development build on the same layout (identical
-DEF and GDS by md5). The top's runs in that clone came from the layout
-before the last fix and were stopped. CI (`make ci`) on a fresh clone of
-`9f81a94` with an empty home: 15 passed, 0 failed in 1,932 s.
+CI (`make ci`, 17 steps with the unit tests) on a fresh clone of `2823984`,
+whose design, flow and tests are those of `b251329`, with an empty home:
+17 passed, 0 failed in 2,169 s.
 
 ## Release 1.1 against release 1.0.1
 
@@ -131,41 +133,46 @@ single-row flat figure at 1.5 mW, which comes from a rebuild of `dff0b96`.
 | Hold buffers in the top (`make targets`) | 7.83% of cell area | 5.17% of cell area (4,329 cells, 287.7 um2) | `make targets` |
 | Placed cells, partition / top | 19,929 / 40,921 | 19,823 / 38,427 | sign-off `placement` |
 
-## Release 1.1 against the specification
+## Release 1.1.1 against the specification
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run of release 1.1.1 |
 |---|---|---|---|
-| Clock | 1.176 ns at SS | setup +16.6 ps (partition), +57.0 ps (top); hold +10.2 ps, +9.0 ps (all modes, SS/TT/FF) | release `vpu_pair`, `conure_vpu` |
-| Flat timing across the hierarchy | met | func setup +10.0 ps at SS, hold +8.8 ps at FF; shift and capture hold +8.5 ps at FF | release `make flat-timing` |
-| Static IR, top, two rows | 1.9% per rail | 0.79% / 0.94% func, 0.45% / 0.38% shift | release `conure_vpu`, `conure_vpu_shift` |
-| Static IR, whole strip flat, two rows | 2.4% per rail | 1.79% / 1.95% func, 0.74% / 0.63% shift | release `make flat-ir` |
-| Static IR, one row, 1.5 mW a register file | 2.4% per rail | 2.17% / 2.36% | release `make flat-ir-single` |
-| Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` |
-| Placed cells | about 129,000 | 4 x 19,823 + 38,427 = 117,719 | release sign-off placement |
+| Clock | 1.176 ns at SS | setup +20.3 ps (partition), +72.2 ps (top); hold +11.1 ps, +10.3 ps (all modes, SS/TT/FF) | `vpu_pair`, `conure_vpu` |
+| Flat timing across the hierarchy | met | func setup +7.2 ps at SS, hold +8.9 ps at FF; shift and capture hold +10.7 ps at FF | `make flat-timing` |
+| Static IR, top, two rows | 1.9% per rail | 0.81% / 0.92% func, 0.42% / 0.38% shift | `conure_vpu`, `conure_vpu_shift` |
+| Static IR, whole strip flat, two rows | 2.4% per rail | 1.80% / 1.94% func, 0.68% / 0.62% shift | `make flat-ir` |
+| Static IR, one row, 1.5 mW a register file | 2.4% per rail | 2.09% / 2.37% | `make flat-ir-single` |
+| Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` in sign-off |
+| Placed cells | about 129,000 | 4 x 19,838 + 35,222 = 114,574 (without fill and taps) | `make targets` |
 | SRAMs | 14 | 14 (3 per partition, 2 in the top) | layout |
-| Partition utilization | 54% within 4 points | 56.3% | release `make targets` |
-| Channels between partitions | at most 12 um | 10.04 um | release `make targets` |
-| SLVT share | at most 35% of cells | 10.4% partition, 1.5% top | release `make targets` |
-| Hold-buffer area | under 10% of cell area | 1.64% partition, 5.17% top | release `make targets` |
-| Clock skew, top tree | 40 ps | 33.6 ps at SS, 32.7 ps at FF | release `make targets` |
-| Clock skew, partition tree | 30 ps | **32.0 ps at SS (missed)**, 23.6 ps at FF; main: 20.1 ps and 24.5 ps | release `make targets`; main: development build of `9f81a94` |
+| Partition utilization | 54% within 4 points | 56.6% | `make targets` |
+| Channels between partitions | at most 12 um | 10.04 um | `make targets` |
+| SLVT share | at most 35% of cells | 7.6% partition, 1.4% top | `make targets` |
+| Hold-buffer area | under 10% of cell area | 1.41% partition, 4.29% top | `make targets` |
+| Clock skew, top tree | 40 ps | 39.0 ps at SS, 28.5 ps at FF | `make targets` |
+| Clock skew, partition tree | 30 ps | 20.1 ps at SS, 24.5 ps at FF | `make targets` |
+| Insertion delay of the five domains | means within 100 ps | 29.2 ps apart at SS, 29.7 ps at FF | `make targets` |
 | M6 power share over the middle of the strip | at most 30% | 20.1% | floorplan check |
 | Scan chains | 40, within 2% per phase | 40 | `make chain-defs` |
-| Shift simulation through every chain | passes | 64 passed, 0 failed | release `make scan-sim` |
-| Four-state reset check | no unknown control output | 20 passed, 0 failed | release `make xsim` |
-| Testbench, coverage, mutants | pass | pass at both levels | release sign-off |
+| Shift simulation through every chain | passes | 64 passed, 0 failed | `make scan-sim` |
+| Four-state reset check | no unknown control output | 20 passed, 0 failed | `make xsim` |
+| Testbench, coverage, mutants | pass | pass at both levels | sign-off |
 
 ## What is closed and what is open
 
-Closed on main after release 1.1, in development runs (section
-[After release 1.1](#after-release-11)):
+Closed in release 1.1.1 ([runs/release_1.1.1.rst](runs/release_1.1.1.rst)):
 
 - The partition's clock tree spreads 20.1 ps at SS and 24.5 ps at FF
   against the plan's 30 ps, with every gated branch sped up by its gate's
-  and buffer's masters; the partition passes sign-off in both workloads
-  and the top in both (its shift run renewed the shift workload's record,
-  `SIGNOFF PASS` with 29 passed; the record had kept release 1.1's
-  synthesized cells, cell area and excepted endpoints).
+  and buffer's masters, so `make signoff` ends with status 0 from a fresh
+  clone; both levels pass sign-off and `signoff run --release` in both
+  workloads. The shift workload's record was renewed on the layout that
+  the top's new synthesis gave (synthesized cells, cell area and excepted
+  endpoints had kept release 1.1's).
+
+Closed on main after release 1.1.1 (tests and tool scripts only; the
+design and the flow are release 1.1.1's):
+
 - The four-state run of the ring node's unit test
   (`tools/unit/top_units_poppy.sh`) failed 39 of 788 checks in its short
   ring-reset case. The cause was the test's own: it counted the answer to
@@ -176,6 +183,11 @@ Closed on main after release 1.1, in development runs (section
   is gone. Both simulators pass it (four-state 859 checks, Verilator 858),
   and it still fails on a crossing that performs a request again after a
   short reset (93 failed checks). The RTL is unchanged.
+- CI runs the unit tests, two-state (`make unit`) and four-state (`make
+  unit-four-state`). The FMA's four-state run and the FMA's and the
+  sequencer's stand-alone synthesis and equivalence scripts had stopped
+  at elaboration since those units instantiate clock gates; they run
+  again (tools/README.rst).
 
 Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
 [runs/conure_vpu_hold_repair.rst](runs/conure_vpu_hold_repair.rst),
@@ -206,32 +218,27 @@ Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Main's release run. The partition's tree meets the plan's 30 ps on main
-  (20.1 ps at SS), and both levels' sign-off runs pass there, but those runs
-  come from a fresh clone of `2961677` (the partition) and the development
-  build of `9f81a94` (the top), not from one fresh clone of main, and no
-  `signoff run --release` of the top has been made on main. Release 1.1's
-  `make signoff` still ends with status 2 on the partition's tree.
-- The top's tree now spreads 39.0 ps at SS against its 40 ps (33.6 ps in
-  release 1.1); it was not tuned again.
-
+- The top's tree spreads 39.0 ps at SS against its 40 ps (33.6 ps in
+  release 1.1, before the top was synthesized and repaired again on the
+  partition's new views); it was not tuned again.
 - At the register files' view power the single row misses the top's 1.9%
-  (VSS 2.20%) and the flat 2.4% (VSS 4.47%); a tile with such register files
+  (VSS 2.20%) and the flat 2.4% (VSS 4.48%); a tile with such register files
   needs two rows.
-- The single row's flat margin at 1.5 mW is 0.04% of the supply (2.36%
+- The single row's flat margin at 1.5 mW is 0.03% of the supply (2.37%
   against 2.4% on VSS at `u_pair3`'s register file A), inside the 0.1% by
   which the model of a macro's current moves the figure. Every IR figure
   rests on the SRAMs' typical-only views and estimated power.
-- Of the top's 3,884 hold buffers, 3,215 end on data inputs: the fill data
-  registers behind ports budgeted from the mean clock arrival, and the store
-  data registers between gated subtrees. A third grid attempt for the single
+- The top keeps 3,370 hold buffers (4.29% of its cell area); in release
+  1.1, 3,215 of its 3,884 ended on data inputs: the fill data registers
+  behind ports budgeted from the mean clock arrival, and the store data
+  registers between gated subtrees. They were not counted by endpoint
+  again in release 1.1.1. A third grid attempt for the single
   row (six M6 sets over `u_pair3`) was built wrongly (its keepouts dropped
   the base M6 straps) and not repeated.
-- Across the five clock domains the strip's registers spread 69.8 ps at
-  SS (49.3 ps at FF); no target bounds the flat figure.
+- Across the five clock domains the strip's registers spread 62.7 ps at
+  SS (56.7 ps at FF); no target bounds the flat figure.
 - Mutant 29 of sign-off's top (`test_mode` into the ring clock mux) survives
   sign-off's bench; a unit test kills it.
-
 
 ## Documents
 
@@ -271,8 +278,9 @@ sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
 equivalence proof of the placed partition, and the early sign-off of both
-levels. On a fresh clone of commit `9f81a94`, with an empty home, all 15
-passed in 1,932 s (1,038 s on `006a604`, on an idle machine).
+levels. On a fresh clone of commit `2823984`, with an empty home, all 17
+passed in 2,169 s, beside a sign-off run (15 steps in 1,038 s on
+`006a604`, on an idle machine).
 
 `make` builds both levels to GDS, the hand-off views and the pictures
 (`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC per level
