@@ -128,4 +128,5 @@ development build (53 minutes):
 
 Release 1.1.1 (``runs/release_1.1.1.rst``) is main's release run that these
 runs led to, from a fresh clone of ``b251329``; its finished DEF of each
-level equals this build's by md5.
+level equals this build's by md5, and the layout pictures in ``runs/`` are
+now drawn from that clone's layouts.

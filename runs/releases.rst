@@ -42,7 +42,7 @@ The repository carries no tags, so a release is named by its commit alone.
        partition's tree-skew target (``runs/release_1.1.rst``)
    * - 1.1.1
      - ``b251329``
-     - the commit that adds ``runs/release_1.1.1.rst``
+     - ``82b0479``
      - Both levels in both workloads with the partition's clock tree within
        the plan's 30 ps (20.1 ps at SS); ``make signoff`` ended with status
        0 and every sign-off and release run passed; the single bump row at
