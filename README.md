@@ -104,9 +104,9 @@ of `b251329`, [runs/release_1.1.1.rst](runs/release_1.1.1.rst)).
 | Hold buffers, partition / top (10% of area) | 1.64% / 5.17% (4,329 cells) | 1.41% / 4.29% (3,370 cells) | `make targets` |
 | Shift simulation, four-state reset check | 64 / 0, 20 / 0 | 64 / 0, 20 / 0 | `make scan-sim xsim` |
 
-CI (`make ci`, 17 steps with the unit tests) on a fresh clone of `2823984`,
-whose design, flow and tests are those of `b251329`, with an empty home:
-17 passed, 0 failed in 2,169 s.
+CI (`make ci`, 17 steps with the unit tests) on a fresh clone of `0dbbd6f`,
+whose design and flow are those of `b251329`, with an empty home, on an idle
+machine: 17 passed, 0 failed in 1,136 s.
 
 ## Release 1.1 against release 1.0.1
 
@@ -278,9 +278,8 @@ sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
 equivalence proof of the placed partition, and the early sign-off of both
-levels. On a fresh clone of commit `2823984`, with an empty home, all 17
-passed in 2,169 s, beside a sign-off run (15 steps in 1,038 s on
-`006a604`, on an idle machine).
+levels. On a fresh clone of commit `0dbbd6f`, with an empty home, all 17
+passed in 1,136 s on an idle machine.
 
 `make` builds both levels to GDS, the hand-off views and the pictures
 (`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC per level
