@@ -187,8 +187,11 @@ Issue port
 The port takes at most one instruction per cycle, for the thread that
 ``iss_thread`` names, and the order in which the two threads use the port is
 free. Each thread's instructions wait in a queue of the thread until the
-sequencer expands them. ``iss_ready`` is registered and is common to both
-threads. It is low in the cycle after any cycle in which either queue,
+sequencer expands them. The sequencer holds each thread's next
+micro-operation, expanded from the head of the queue also while the thread is
+disabled in CONTROL, and an instruction leaves its queue when its last
+micro-operation has been expanded. ``iss_ready`` is registered and is common
+to both threads. It is low in the cycle after any cycle in which either queue,
 together with an instruction taken at the edge that began that cycle, holds
 four instructions or more (instructions leaving the queue in that cycle are
 not counted). An instruction can still be taken in the last cycle before
@@ -211,8 +214,9 @@ Instruction word
      - Opcode
    * - 57:56
      - ``fmt``
-     - 0 FP32, 1 BF16 (two per element, bits 31:16 and 15:0). Other values
-       are reserved for the FMA family and ignored elsewhere
+     - 0 FP32, 1 BF16 (two per element, bits 31:16 and 15:0). 2 and 3 are
+       reserved in the FMA family and TFMA, mean FP32 on VFMUL, VFADD and
+       VFSUB, and are ignored elsewhere
    * - 55:51
      - ``vd``
      - Destination register, or destination mask ``md`` = ``vd[2:0]``
@@ -245,8 +249,10 @@ Instruction word
      - ``imm``
      - Immediate
 
-The immediate as operand B is ``{imm, 16'h0}`` for FP32, ``{imm, imm}`` for
-BF16, and ``imm`` sign-extended for every other instruction.
+The immediate as operand B is ``{imm, 16'h0}`` for FP32 and for VFCMPEQ,
+VFCMPLT, VFCMPLE, VRCPS, VEXP2S, VLOG2S, VRCP and VREDF whatever ``fmt``
+says, ``{imm, imm}`` for BF16, and ``imm`` sign-extended for every other
+instruction.
 
 Operand B of lane k is ``v[vb][k]``, the lane's word of the row, the scalar
 or the immediate, as ``bsrc`` selects. A and C are always registers.
@@ -287,8 +293,9 @@ Instructions
      - ``vd = a - b``, computed as ``a*1.0 - b``
    * - 08
      - TFMA
-     - For k = 0 .. ``count``-1: ``v[vd+(k mod 5)] = a*rowB(row+k) + v[vd+(k mod 5)]``,
+     - For j = 0 .. ``count``-1: ``v[vd+(j mod 5)] = a*rowB(row+j) + v[vd+(j mod 5)]``,
        where ``rowB(r)`` is lane k's word of scratchpad row ``r mod 128``.
+       Each step j reads ``a`` anew, after the writes of the steps before it.
        ``vd`` must be 27 or less
    * - 09
      - VDOT8
@@ -354,15 +361,16 @@ Instructions
      - ``vd`` = base-2 logarithm seed of ``b``
    * - 33
      - VRCP
-     - Reciprocal to about 22 bits in FP32, executed as the five
-       micro-operations ``vd = rcps(b)``, ``vc = -(b*vd) + 1.0``,
-       ``vd = vd*vc + vd``, ``vc = -(b*vd) + 1.0`` and ``vd = vd*vc + vd``
-       in this order. ``vc`` is overwritten
+     - Reciprocal to about 22 bits in FP32 when ``vb`` differs from ``vd``
+       and ``vc``, executed as the five micro-operations ``vd = rcps(b)``,
+       ``vc = -(b*vd) + 1.0``, ``vd = vd*vc + vd``, ``vc = -(b*vd) + 1.0``
+       and ``vd = vd*vc + vd`` in this order. Each micro-operation reads
+       ``b`` anew. ``vc`` is overwritten
    * - 38
      - VREDF
      - Scalar result: FP32 sum of ``b`` over the eight lanes as
-       ``((l0+l1)+(l2+l3)) + ((l4+l5)+(l6+l7))``. An inactive lane
-       contributes -0.0
+       ``((l0+l1)+(l2+l3)) + ((l4+l5)+(l6+l7))``, each add following the
+       numeric rules of the FMA. An inactive lane contributes -0.0
    * - 39
      - VREDI
      - Scalar result: 32-bit integer sum of ``b`` over the eight lanes. An
@@ -396,7 +404,9 @@ or of its mask bit for a compare, and takes no part in a reduction beyond the
 identity given above. A predicated VST leaves the inactive lanes' words of the
 row unchanged. A predicated instruction of the FMA family (VFMA, VFMS, VFNMA,
 VFNMS) and a predicated VDOT8 take ``v[vd]`` as C and ignore ``vc``. Without
-``pred``, every lane is active.
+``pred``, every lane is active. The mask instructions, MRD, TLOAD, TSTORE,
+VSYNC and NOP ignore ``pred``, so a TLOAD under an all-zero mask still
+loads.
 
 Illegal instructions
 --------------------
@@ -625,7 +635,8 @@ Frames move on ``ring_clk``. A frame has these fields:
      - Set in a response when the access failed
    * - 36
      - reserved
-     - 0 in a response of this node, passed unchanged in a forwarded frame
+     - 0 in a response of this node, ignored in a request for this node,
+       passed unchanged in a forwarded frame
    * - 35:32
      - ``reg``
      - Register number
@@ -730,8 +741,8 @@ A core reset lowers ``iss_ready``, ``res_valid``, ``fill_req_valid``,
 ``fill_ready`` and ``store_valid`` at the fourth ``clk`` edge after ``rst_n``
 falls, because the reset passes a two-stage synchronizer, and they stay low
 until the core leaves reset. A request, line or result whose valid falls in
-this way was not taken. A ring reset likewise lowers ``ring_in_ready`` and
-``ring_out_valid`` at the fourth ``ring_clk`` edge after ``ring_rst_n``
+this way was not taken. A ring reset lowers ``ring_in_ready`` and
+``ring_out_valid`` at the third ``ring_clk`` edge after ``ring_rst_n``
 falls, and a frame withdrawn in this way was not taken.
 
 .. list-table::
@@ -748,8 +759,9 @@ falls, and a frame withdrawn in this way was not taken.
        rows keep their contents. The ring keeps running and forwards other
        nodes' frames. A request for this node that the node takes from five
        ``ring_clk`` cycles after ``rst_n`` falls until the core leaves reset
-       is answered with ``err`` = 1. Near either end of that window a
-       request may be refused or performed
+       is answered with ``err`` = 1. A request taken in the first five
+       ``ring_clk`` cycles after ``rst_n`` falls, or in the first three after
+       the core leaves reset, may be refused or performed
    * - Transfers at the first four ``clk`` edges after ``rst_n`` falls
      - An instruction taken on the issue port is discarded without effect.
        A fill request taken goes stale. A fill line taken frees its tag, and

@@ -34,7 +34,7 @@ Levels
 The partition is hardened once and placed four times. Lane pair p holds lanes
 2p and 2p+1. The sizing parameter ``INT8_MACS`` of ``vpu_pair`` (INT8
 multiply-accumulators per lane, 1 or 2) is 2, and the top does not override
-it.
+it. With either value a lane takes one DOT8 a cycle at depth 2.
 
 Pipeline
 --------
@@ -167,11 +167,11 @@ inside the partition).
    * - ``red_valid``, ``red_data``
      - out
      - 1, 32
-     - Pair partial of a reduction
+     - Pair partial of a reduction, in cycle I+8
    * - ``cmp_valid``, ``cmp_bits``
      - out
      - 1, 2
-     - Compare results of lanes 2p (bit 0) and 2p+1
+     - Compare results of lanes 2p (bit 0) and 2p+1, in cycle I+4
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8
@@ -218,9 +218,9 @@ needs two immediates.
      - A*1.0 - C, with the 1.0 as for FADD
    * - 06
      - PSUMI
-     - 1
-     - ``red_data`` = A(lane 2p) + A(lane 2p+1); an inactive lane's A counts
-       as 0
+     - 4
+     - ``red_data`` = A(lane 2p) + A(lane 2p+1), each A passed unchanged
+       through its lane's FMA; an inactive lane's A counts as 0
    * - 09
      - DOT8
      - 2
