@@ -160,8 +160,10 @@ module vpu_scratchpad (
       assign merged[32*lane +: 32] = cmd_lanes[bank][lane] ? write_row[32*lane +: 32] : bank_out[bank][32*lane +: 32];
     end
 
-    assign bank_enable[bank] = cmd_valid[bank] || load_win[bank] || store_win[bank];
-    assign bank_write[bank] = cmd_valid[bank] ? cmd_write[bank] : load_win[bank];
+    // Keep the bank idle while the chains shift, so that the shifted
+    // command and engine bits neither read nor write it
+    assign bank_enable[bank] = (cmd_valid[bank] || load_win[bank] || store_win[bank]) && !test_enable;
+    assign bank_write[bank] = (cmd_valid[bank] ? cmd_write[bank] : load_win[bank]) && !test_enable;
     assign bank_index[bank] = cmd_valid[bank] ? cmd_index[bank] : load_win[bank] ? lwr_row[6:1] : srd_row[6:1];
     assign bank_write_data[bank] = cmd_valid[bank] ? merged : lwr_data;
 
@@ -195,8 +197,8 @@ module vpu_scratchpad (
     assign bank_out[bank] = out_row;
   end
 
-  // Gate each bank's clock with its enable. The bank ignores an edge with
-  // ce_in low, and ce_in stays connected because the gates are open in shift.
+  // Gate each bank's clock with its enable. The gates are open in shift, and
+  // the bank then ignores each edge because ce_in is low.
   logic bank0_clk;
   logic bank1_clk;
 
