@@ -104,10 +104,13 @@ if {$vpu_mode eq "func"} {
     set_false_path -hold -from $resets
 
     # Every path between clk and ring_clk crosses through the ring node's
-    # synchronizers or its request and answer registers, which hold still
-    # while they are read, or joins two flops of one scan chain, which shifts
-    # on a single phase in test modes only. Bound both directions to one clk
-    # period and drop their hold checks.
+    # synchronizers or its request and answer registers, or joins two flops
+    # of one scan chain, which shifts on a single phase in test modes only.
+    # The request and answer registers load at the edge that raises their
+    # handshake signal and hold still, through a reset of either domain,
+    # until the other side has sampled them, two or more of its clock periods
+    # after that edge. Bound both directions to one clk period and drop their
+    # hold checks.
     set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks ring_clk]
     set_max_delay -ignore_clock_latency $period -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -65,7 +65,7 @@ module vpu_ring_cdc (
       done <= 1'b0;
       case (ring_state)
         RING_IDLE: begin
-          if (start) begin
+          if (start && !ack_seen) begin
             request <= 1'b1;
             ring_state <= RING_REQUEST;
           end
@@ -88,7 +88,7 @@ module vpu_ring_cdc (
 
   // Hold the request words while the request is up
   always_ff @(posedge ring_clk) begin
-    if (ring_state == RING_IDLE && start) begin
+    if (ring_state == RING_IDLE && start && !ack_seen) begin
       request_write <= start_write;
       request_reg <= start_reg;
       request_data <= start_data;
@@ -103,7 +103,9 @@ module vpu_ring_cdc (
     end
   end
 
-  assign idle = ring_state == RING_IDLE;
+  // An acknowledge still up after a reset of this half belongs to the
+  // request before it, so a new request waits until it has fallen
+  assign idle = ring_state == RING_IDLE && !ack_seen;
 
   // Perform and acknowledge
   typedef enum logic [1:0] {
@@ -126,10 +128,22 @@ module vpu_ring_cdc (
 
   // A request that is already up when this half leaves reset may have been
   // performed before the reset, because a short reset can pass the ring
-  // half unseen. It is answered with an error and not performed again.
-  logic refuse;
+  // half unseen. It is not performed again. If it was answered, the same
+  // answer is acknowledged again, and otherwise it is refused with an error.
+  logic answered;
+  logic old_request;
+  logic answer_load;
 
-  assign refuse = core_state == CORE_IDLE && request_seen && !armed;
+  assign old_request = core_state == CORE_IDLE && request_seen && !armed;
+  assign answer_load = core_side_rst_n && !answered
+                     && (old_request || (core_state == CORE_ACCESS && resp_valid));
+
+  // Keep the answer of a request until the request falls, through a reset of
+  // either half, because the ring half may sample it at any ring_clk edge
+  // until then. The flag clears while no request is seen, so it needs no reset.
+  always_ff @(posedge clk) begin
+    answered <= request_seen && (answered || answer_load);
+  end
 
   always_ff @(posedge clk) begin
     if (!core_side_rst_n) begin
@@ -147,7 +161,7 @@ module vpu_ring_cdc (
           if (request_seen && armed) begin
             req_valid <= 1'b1;
             core_state <= CORE_ACCESS;
-          end else if (refuse) begin
+          end else if (old_request) begin
             acknowledge <= 1'b1;
             core_state <= CORE_ACKNOWLEDGE;
           end
@@ -169,12 +183,9 @@ module vpu_ring_cdc (
   end
 
   always_ff @(posedge clk) begin
-    if (refuse) begin
-      answer_err <= 1'b1;
-      answer_data <= 32'h0;
-    end else if (core_state == CORE_ACCESS && resp_valid) begin
-      answer_err <= resp_err;
-      answer_data <= resp_data;
+    if (answer_load) begin
+      answer_err <= old_request || resp_err;
+      answer_data <= old_request ? 32'h0 : resp_data;
     end
   end
 

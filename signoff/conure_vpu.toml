@@ -87,7 +87,7 @@ reason = "request words, loaded before the request rises and held until the ackn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_cdc.answer_data", "u_ring.u_cdc.answer_err"]
-reason = "answer words, loaded before the acknowledge rises and held until the request falls; the ring side samples them only when the synchronized acknowledge is seen"
+reason = "answer words, loaded at the clk edge that raises the acknowledge and held through a reset of either domain until the synchronized request falls; the ring side samples them only in its request state once the synchronized acknowledge is seen, and starts no new request until that acknowledge has fallen"
 
 [[crossing]]
 scheme = "other"

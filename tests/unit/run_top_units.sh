@@ -94,6 +94,7 @@ run_test vpu_issue rtl/vpu_issue.sv $gate
 run_test vpu_reduce rtl/vpu_reduce.sv rtl/vpu_fadd.sv $gate
 run_test vpu_scratchpad rtl/vpu_scratchpad.sv rtl/vpu_spad_ram.sv rtl/fakeram7_64x256.sv rtl/vpu_store_engine.sv $gate
 run_test vpu_scratchpad_scan rtl/vpu_scratchpad.sv rtl/vpu_spad_ram.sv rtl/fakeram7_64x256.sv $gate
+run_test vpu_ring_cdc rtl/vpu_ring_cdc.sv rtl/vpu_reset_ctrl.sv rtl/vpu_sync.sv
 
 # The whole top, with the sequencer and lane pairs as they stand in rtl/
 run_test conure_vpu_smoke rtl/*.sv tb/models/*.v
