@@ -545,6 +545,11 @@ channels.
        never a mix within a row
    * - TSTORE reading a row that a later VST writes
      - Either order. The line carries the old or the new row
+   * - TLOAD and TSTORE of one thread that share a row
+     - Program order. The later transfer is handed to its engine only after
+       the earlier one has written or read every shared row
+   * - TLOAD and TSTORE of different threads that share a row
+     - Either order for each row. The line carries the old or the new row
    * - Two outstanding TLOADs writing one row
      - Either order. The row ends with either line's data
    * - VSYNC

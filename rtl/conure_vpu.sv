@@ -210,6 +210,8 @@ module conure_vpu (
   logic [6:0]   tstore_row;
   logic [6:0]   tstore_count;
   logic         tstore_ready;
+  logic         load_meet;
+  logic         store_meet;
   logic [1:0]   load_pending;
   logic [1:0]   store_pending;
   logic [1:0]   thread_busy;
@@ -272,6 +274,8 @@ module conure_vpu (
     .tstore_ready     (tstore_ready),
     .load_pending     (load_pending),
     .store_pending    (store_pending),
+    .load_meet        (load_meet),
+    .store_meet       (store_meet),
     .thread_busy      (thread_busy),
     .fma_issue        (fma_issue),
     .illegal          (illegal)
@@ -337,6 +341,10 @@ module conure_vpu (
     .tload_ready    (tload_ready),
     .load_pending   (load_pending),
     .load_busy      (load_busy),
+    .check_thread   (tstore_thread),
+    .check_line     (tstore_row[6:1]),
+    .check_count    (tstore_count),
+    .check_meet     (load_meet),
     .fill_req_valid (fill_req_valid),
     .fill_req_addr  (fill_req_addr),
     .fill_req_tag   (fill_req_tag),
@@ -363,6 +371,10 @@ module conure_vpu (
     .tstore_ready   (tstore_ready),
     .store_pending  (store_pending),
     .store_busy     (store_busy),
+    .check_thread   (tload_thread),
+    .check_line     (tload_row[6:1]),
+    .check_count    (tload_count),
+    .check_meet     (store_meet),
     .srd_valid      (srd_valid),
     .srd_row        (srd_row),
     .srd_grant      (srd_grant),

@@ -56,6 +56,8 @@ module vpu_sequencer (
   input  logic        tstore_ready,
   input  logic [1:0]  load_pending,
   input  logic [1:0]  store_pending,
+  input  logic        load_meet,
+  input  logic        store_meet,
   output logic [1:0]  thread_busy,
   output logic        fma_issue,
   output logic [1:0]  illegal
@@ -287,6 +289,8 @@ module vpu_sequencer (
   );
 
   // Track the state common to both threads
+  logic       tload_full;
+  logic       tstore_full;
   logic [2:0] slot;
   logic [2:0] credits;
   logic       credit_full;
@@ -345,8 +349,8 @@ module vpu_sequencer (
                      & ~((mask_kind < 3'd3) & mb_busy[t]);
 
     assign mrd_ok    = next_mrd[t] & ~ma_busy[t] & ~credit_full;
-    assign tload_ok  = next_tload[t] & ~tload_valid & ~vst_pending;
-    assign tstore_ok = next_tstore[t] & ~tstore_valid & ~vst_pending;
+    assign tload_ok  = next_tload[t] & ~tload_full & ~vst_pending;
+    assign tstore_ok = next_tstore[t] & ~tstore_full & ~vst_pending;
 
     assign ready_base[t] = next_valid[t] & thread_enable[t]
                          & (uop_ok | maskop_ok | mrd_ok | tload_ok | tstore_ok);
@@ -538,24 +542,79 @@ module vpu_sequencer (
   // Hand tensor transfers to the engines
   logic [1:0] handed;
   logic [1:0][1:0] settle;
+  logic       tload_taken;
+  logic       tstore_taken;
+  logic       tload_behind;
+  logic       tstore_behind;
+
+  assign tload_taken  = tload_valid & tload_ready;
+  assign tstore_taken = tstore_valid & tstore_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tload_valid  <= 1'b0;
-      tstore_valid <= 1'b0;
+      tload_full  <= 1'b0;
+      tstore_full <= 1'b0;
     end else begin
       if (issued & next_tload[chosen]) begin
-        tload_valid <= 1'b1;
-      end else if (tload_ready) begin
-        tload_valid <= 1'b0;
+        tload_full <= 1'b1;
+      end else if (tload_taken) begin
+        tload_full <= 1'b0;
       end
       if (issued & next_tstore[chosen]) begin
-        tstore_valid <= 1'b1;
-      end else if (tstore_ready) begin
-        tstore_valid <= 1'b0;
+        tstore_full <= 1'b1;
+      end else if (tstore_taken) begin
+        tstore_full <= 1'b0;
       end
     end
   end
+
+  // Note which of the two held transfers came first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tload_behind  <= 1'b0;
+      tstore_behind <= 1'b0;
+    end else begin
+      if (issued & next_tload[chosen]) begin
+        tload_behind <= tstore_full & ~tstore_taken;
+      end else if (tstore_taken) begin
+        tload_behind <= 1'b0;
+      end
+      if (issued & next_tstore[chosen]) begin
+        tstore_behind <= tload_full & ~tload_taken;
+      end else if (tload_taken) begin
+        tstore_behind <= 1'b0;
+      end
+    end
+  end
+
+  // Compare two transfers' row pairs, each a range of lines that wraps at 64
+  function automatic logic lines_meet(input logic [5:0] line_a, input logic [7:0] count_a,
+                                      input logic [5:0] line_b, input logic [7:0] count_b);
+    logic [5:0] a_to_b;
+    logic [5:0] b_to_a;
+
+    a_to_b = line_b - line_a;
+    b_to_a = line_a - line_b;
+    lines_meet = count_a != 8'd0 && count_b != 8'd0
+              && (8'(a_to_b) < count_a || 8'(b_to_a) < count_b);
+  endfunction
+
+  // Hold a transfer while rows that it shares with an earlier transfer of
+  // its thread on the other engine are still to be read or written. Each
+  // engine reports its own rows against the other's register, and the two
+  // registers are compared here.
+  logic held_meet;
+  logic tload_wait;
+  logic tstore_wait;
+
+  assign held_meet = tload_full & tstore_full & (tload_thread == tstore_thread)
+                   & lines_meet(tload_row[6:1], 8'(tload_count), tstore_row[6:1], 8'(tstore_count));
+
+  assign tload_wait  = store_meet | (held_meet & tload_behind);
+  assign tstore_wait = load_meet | (held_meet & tstore_behind);
+
+  assign tload_valid  = tload_full & ~tload_wait;
+  assign tstore_valid = tstore_full & ~tstore_wait;
 
   // Gate on a TLOAD or TSTORE waiting for issue rather than on its issue, so
   // that the issue decision stays off the clock gate.
@@ -590,11 +649,11 @@ module vpu_sequencer (
   for (genvar t = 0; t < 2; t++) begin : g_sync
     logic waiting;
 
-    assign handed[t] = (tload_valid & tload_ready & (tload_thread == t[0]))
-                     | (tstore_valid & tstore_ready & (tstore_thread == t[0]));
+    assign handed[t] = (tload_taken & (tload_thread == t[0]))
+                     | (tstore_taken & (tstore_thread == t[0]));
 
-    assign waiting = (tload_valid & (tload_thread == t[0]))
-                   | (tstore_valid & (tstore_thread == t[0]));
+    assign waiting = (tload_full & (tload_thread == t[0]))
+                   | (tstore_full & (tstore_thread == t[0]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -12,6 +12,10 @@ module vpu_store_engine (
   output logic         tstore_ready,
   output logic [1:0]   store_pending,
   output logic         store_busy,
+  input  logic         check_thread,
+  input  logic [5:0]   check_line,
+  input  logic [6:0]   check_count,
+  output logic         check_meet,
   output logic         srd_valid,
   output logic [6:0]   srd_row,
   input  logic         srd_grant,
@@ -220,5 +224,28 @@ module vpu_store_engine (
   end
 
   assign store_busy = cmd_active || store_pending != 2'b00;
+
+  // Compare two transfers' row pairs, each a range of lines that wraps at 64
+  function automatic logic lines_meet(input logic [5:0] line_a, input logic [7:0] count_a,
+                                      input logic [5:0] line_b, input logic [7:0] count_b);
+    logic [5:0] a_to_b;
+    logic [5:0] b_to_a;
+
+    a_to_b = line_b - line_a;
+    b_to_a = line_a - line_b;
+    lines_meet = count_a != 8'd0 && count_b != 8'd0
+              && (8'(a_to_b) < count_a || 8'(b_to_a) < count_b);
+  endfunction
+
+  // Report rows of a thread not yet read, for a TLOAD of the same thread
+  // that waits for them: the line being read and the lines still to start
+  logic read_meet;
+  logic command_meet;
+
+  assign read_meet = reading && buf_thread == check_thread
+                  && lines_meet(read_row, 8'd1, check_line, 8'(check_count));
+  assign command_meet = cmd_active && cmd_thread == check_thread
+                     && lines_meet(cmd_row[6:1], 8'(cmd_left), check_line, 8'(check_count));
+  assign check_meet = read_meet || command_meet;
 
 endmodule

@@ -143,6 +143,8 @@ module vpu_seq_tb;
     .tstore_ready     (tstore_ready),
     .load_pending     (load_pending),
     .store_pending    (store_pending),
+    .load_meet        (1'b0),
+    .store_meet       (1'b0),
     .thread_busy      (thread_busy),
     .fma_issue        (fma_issue),
     .illegal          (illegal)
