@@ -35,7 +35,10 @@ run_test vpu_ring_node "$rtl/vpu_ring_node.sv" "$rtl/vpu_ring_cdc.sv" "$rtl/vpu_
 run_test vpu_issue "$rtl/vpu_issue.sv" $gate
 run_test vpu_reduce "$rtl/vpu_reduce.sv" "$rtl/vpu_fadd.sv" $gate
 run_test vpu_scratchpad "$rtl/vpu_scratchpad.sv" "$rtl/vpu_spad_ram.sv" "$rtl/fakeram7_64x256.sv" "$rtl/vpu_store_engine.sv" $gate
+run_test vpu_scratchpad_scan "$rtl/vpu_scratchpad.sv" "$rtl/vpu_spad_ram.sv" "$rtl/fakeram7_64x256.sv" $gate
+run_test vpu_ring_cdc "$rtl/vpu_ring_cdc.sv" "$rtl/vpu_reset_ctrl.sv" "$rtl/vpu_sync.sv"
 run_test conure_vpu_smoke "$rtl"/*.sv "$root"/tb/models/*.v
+run_test conure_vpu_order "$rtl"/*.sv "$root"/tb/models/*.v
 
 echo "top_units_poppy: $((count - failures)) passed, $failures failed"
 [ "$failures" = 0 ]
