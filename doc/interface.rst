@@ -546,8 +546,11 @@ channels.
    * - TSTORE reading a row that a later VST writes
      - Either order. The line carries the old or the new row
    * - TLOAD and TSTORE of one thread that share a row
-     - Program order. The later transfer is handed to its engine only after
-       the earlier one has written or read every shared row
+     - Program order. A TLOAD is handed to its engine only after earlier
+       TSTOREs of the thread have read every shared row. A TSTORE is handed
+       to its engine only after every line that earlier TLOADs of the thread
+       have requested is written, and every shared line that they have yet
+       to request
    * - TLOAD and TSTORE of different threads that share a row
      - Either order for each row. The line carries the old or the new row
    * - Two outstanding TLOADs writing one row

@@ -295,24 +295,20 @@ module vpu_load_engine (
   endfunction
 
   // Report rows of a thread not yet written, for a TSTORE of the same thread
-  // that waits for them: lines not yet requested, lines requested or on the
-  // way (stale ones excepted, as they are dropped), and the buffered line
+  // that waits for them: lines not yet requested that meet its rows, and
+  // every line of the thread requested, on the way or buffered (stale ones
+  // excepted, as they are dropped)
   logic [15:0] line_live;
   logic [15:0] tag_meet;
   logic        command_meet;
   logic        buffer_meet;
 
   assign line_live = in_flight | sent_mask | (fill_req_valid ? 16'd1 << fill_req_tag : 16'd0);
-
-  for (genvar tag = 0; tag < 16; tag++) begin : gen_tag_meet
-    assign tag_meet[tag] = line_live[tag] && tag_thread[tag] == check_thread
-                        && lines_meet(tag_row[tag], 8'd1, check_line, 8'(check_count));
-  end
+  assign tag_meet = line_live & (check_thread ? tag_thread : ~tag_thread);
 
   assign command_meet = cmd_active && cmd_thread == check_thread
                      && lines_meet(cmd_row[6:1], 8'(cmd_left), check_line, 8'(check_count));
-  assign buffer_meet = buf_valid && buf_thread == check_thread
-                    && lines_meet(buf_row, 8'd1, check_line, 8'(check_count));
-  assign check_meet = command_meet || buffer_meet || tag_meet != 16'd0;
+  assign buffer_meet = buf_valid && buf_thread == check_thread;
+  assign check_meet = check_count != 7'd0 && (command_meet || buffer_meet || tag_meet != 16'd0);
 
 endmodule
