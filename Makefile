@@ -10,7 +10,7 @@ RTL := $(wildcard rtl/*.sv)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # Stages after synthesis, each reading the database of the one before it
-STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route eco eco_test eco_final eco_func reroute finish
+STAGES := floorplan power_grid scan_swap global_place scan_stitch place cts route eco eco_test eco_final reroute finish
 previous_floorplan := synth.v
 previous_power_grid := floorplan.odb
 previous_scan_swap := power_grid.odb
@@ -22,10 +22,9 @@ previous_route := cts.odb
 previous_eco := route.odb
 previous_eco_test := eco.odb
 previous_eco_final := eco_test.odb
-previous_eco_func := eco_final.odb
-previous_reroute := eco_func.odb
+previous_reroute := eco_final.odb
 previous_finish := reroute.odb
-TIMED_STAGES := cts route eco eco_test eco_final eco_func reroute finish
+TIMED_STAGES := cts route eco eco_test eco_final reroute finish
 
 .PHONY: all synth place cts route gds views handoff images reports ci ci-flow ci-top-flow ci-equivalence ci-top-synth check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
@@ -41,7 +40,7 @@ FORCE:
 # Inputs of every stage of a level, and the scripts of one stage
 level_inputs = flow/$(1).cfg.tcl flow/libs.tcl flow/setup.tcl $(wildcard constraints/$(1)_*.sdc)
 stage_scripts = flow/$(2).tcl $(wildcard flow/$(1)_$(2).tcl) $(if $(filter power_grid,$(2)),flow/$(1)_grid.tcl) \
-	$(if $(filter $(TIMED_STAGES),$(2)),flow/report.tcl) $(if $(filter eco_test eco_final eco_func,$(2)),flow/eco.tcl)
+	$(if $(filter $(TIMED_STAGES),$(2)),flow/report.tcl) $(if $(filter eco_test eco_final,$(2)),flow/eco.tcl)
 
 # Files of a level that the GDS merge reads, listed by the flow's settings.
 # The merge needs a Python with KLayout's module.

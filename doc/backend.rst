@@ -65,11 +65,6 @@ it and saves its own, so you can rerun any stage and look at any step.
        in ``capture`` at SS and FF in the top, where the scan enable's tree is
        timed (``eco_final.odb``). A partition output whose net still breaks
        a slew limit gets a buffer next to its pin
-   * - ``eco_func``
-     - ``flow/eco_func.tcl``
-     - The ``func`` repair at SS and FF once more, without a slew margin,
-       for functional paths that the top's ``capture`` round slowed
-       (``eco_func.odb``). Where nothing fails, the layout passes through
    * - ``reroute``
      - ``flow/reroute.tcl``
      - A check of the wiring; where markers stay, the nets in them and
