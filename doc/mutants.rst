@@ -22,10 +22,11 @@ functional mode and the top's phase alone in test mode.
 Sign-off results
 ----------------
 
-The table gives sign-off's coverage and mutant checks (``--only
-mutants,coverage``) on the RTL with the register-file port clocks gated by
-the port enables. Both checks pass at both levels. No mutant falls in the
-register-file clock gates.
+The table gives sign-off's coverage and mutant checks of the current RTL,
+for the partition from its own runs and for the top from a whole run of the
+top on the RTL with the transfer order, ring crossing and scan mends. Both
+checks pass at both levels. No mutant falls in the register-file clock
+gates.
 
 .. list-table::
    :header-rows: 1
@@ -43,11 +44,11 @@ register-file clock gates.
      - 20 of 20, with 4 more proved equivalent
      - 1
    * - ``conure_vpu``
-     - 99.7 % (1623 of 1628)
-     - 99.6 % (842 of 845)
-     - 27 of 30
-     - 20 of 20, with 1 more proved equivalent
-     - 3
+     - 99.7 % (1652 of 1657)
+     - 99.5 % (826 of 830)
+     - 28 of 30, with 1 more proved equivalent
+     - 18 of 20
+     - 4
 
 Survivors
 ---------
@@ -73,14 +74,6 @@ equivalence.
      - Only power changes. The C operand clocks of both lanes rise for
        compares, stores and reductions (767 wrong cycles each), and the read
        port of ``u_rf_c`` is enabled for them (116 wrong cycles).
-   * - ``conure_vpu`` 23
-     - Clock inverted at the clock-gate cell of ``u_store.u_even_gate``, so
-       the even row of a line store is buffered at the falling edge of
-       ``clk``
-     - Killed by the smoke test (1 failed)
-     - The buffer takes the same data half a cycle early, which no output
-       shows in a zero-delay simulation. The gated clock rose three times
-       without ``clk``.
    * - ``conure_vpu`` 25
      - Row select of lane 1's A mux stuck at 0 (``u_pair0.u_mux_a1``)
      - Killed by the partition unit test (1714 passed, 12 failed)
@@ -97,6 +90,20 @@ equivalence.
      - Functional mode is unchanged. The smoke test keeps ``ring_clk``
        running in test mode, and 10 of its 36 samples of the ring domain's
        clock were wrong.
+   * - ``conure_vpu`` 93
+     - ``fixed_load_b`` stuck at 1 in ``u_pair1.u_ctrl``
+       (``rtl/vpu_pair_ctrl.sv``), so the fixed B register loads with every
+       micro-op
+     - Killed by the partition unit test (1800 passed, 4 failed)
+     - Only power changes. The fixed B clock rises for micro-ops that take
+       B from elsewhere, and nothing reads the register then.
+   * - ``conure_vpu`` 97
+     - The VPERM term of ``immediate_load`` stuck at 1 in ``u_pair1``
+       (``rtl/vpu_pair.sv``), so the immediate register loads with every
+       micro-op
+     - Killed by the partition unit test (1802 passed, 2 failed)
+     - Only power changes. The immediate pin clock rises for micro-ops that
+       do not read the immediate.
 
 Power-saving loads
 ------------------
