@@ -33,6 +33,15 @@ listed under [What is closed and what is open](#what-is-closed-and-what-is-open)
 the single bump row at the register files' view power is a `tool:` row of
 sign-off's.
 
+**Main after release 1.1.1** mends three RTL defects: a thread's TLOAD and
+TSTORE on shared rows now keep program order, the ring crossing's answer
+words hold still through a reset of either domain until the request falls,
+and the scratchpad banks stay idle while the scan-enable register is set.
+The flow is release 1.1.1's. Its layouts and sign-off runs so far are in
+[runs/main_after_1.1.1.rst](runs/main_after_1.1.1.rst); the release run of
+release 1.2 from commit `10dff30` had not ended when this was written, and
+the figures below are release 1.1.1's.
+
 ## Releases
 
 The repository carries no tags. Each release is named by the commit that
