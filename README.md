@@ -37,10 +37,15 @@ sign-off's.
 TSTORE on shared rows now keep program order, the ring crossing's answer
 words hold still through a reset of either domain until the request falls,
 and the scratchpad banks stay idle while the scan-enable register is set.
-The flow is release 1.1.1's. Its layouts and sign-off runs so far are in
-[runs/main_after_1.1.1.rst](runs/main_after_1.1.1.rst); the release run of
-release 1.2 from commit `10dff30` had not ended when this was written, and
-the figures below are release 1.1.1's.
+The flow is release 1.1.1's. Its development layouts are in
+[runs/main_after_1.1.1.rst](runs/main_after_1.1.1.rst). A fresh clone of
+`10dff30` ran `make signoff` from 01:05 to 02:17 UTC on 2026-12-23: every
+sign-off run and every `signoff run --release` of both levels in both
+workloads passed, but the make ended with status 2, because this machine
+lacked SciPy for the flat IR analysis; installed afterwards, `make flat-ir
+flat-ir-single` passed in that clone. The release run of release 1.2 from a
+fresh clone of `d1c6abe` had not ended when this was written, and the
+figures below are release 1.1.1's.
 
 ## Releases
 
