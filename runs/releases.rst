@@ -48,3 +48,11 @@ The repository carries no tags, so a release is named by its commit alone.
        0 and every sign-off and release run passed; the single bump row at
        1.5 mW a register file by the flat check (a ``tool:`` row in
        sign-off) (``runs/release_1.1.1.rst``)
+   * - 1.2
+     - ``d1c6abe``
+     - ``@RECORD@``
+     - Both levels in both workloads with the three RTL mends (transfer
+       order, the ring crossing through resets, the scratchpad in scan
+       shift) on release 1.1.1's flow; the single bump row at 1.5 mW a
+       register file by the flat check (a ``tool:`` row in sign-off)
+       (``runs/release_1.2.rst``)

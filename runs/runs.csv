@@ -73,3 +73,8 @@ vpu_pair_s09,vpu_pair,finish,10.9,0,19.2,0,0,2622,trial: each clock gate drives 
 vpu_pair_s10,vpu_pair,finish,10.0,0,29.3,0,0,2644,gated branches sped up by the gate's and the buffer's masters (buffer kept): tree skew 20.1 ps at SS and 24.5 ps at FF; make signoff from a fresh clone of 2961677: vpu_pair and vpu_pair_shift PASS 29 at 17.320 and 2.882 mW
 conure_vpu_s10,conure_vpu,finish,61.4,0,10.7,0,0,5370,final ECO round in capture at SS and FF on the views of vpu_pair_s10 (at SS alone it left u_spad.write_row[39] 9.7 ps short of hold at FF in shift and capture); top tree skew 39.0 ps at SS; development sign-off of 9f81a94: conure_vpu PASS 29 at 81.20 mW with the record written; conure_vpu_shift 29 passed and record failed (shift figures not renewed)
 release_1.1.1,both,signoff,72.2,0,10.3,0,0,5370,make signoff from a fresh clone of b251329: status 0 in 11374 s; vpu_pair and vpu_pair_shift PASS 29 at 17.32 and 2.88 mW; conure_vpu and conure_vpu_shift PASS 30 at 81.20 and 22.01 mW; signoff run --release PASS on both levels in both workloads; partition tree skew 20.1 ps at SS; top 39.0 ps; flat IR 1.80% and 1.94%; single row flat at 1.5 mW 2.09% and 2.37%
+conure_vpu_m01,conure_vpu,finish,-47.1,-47.1,27.6,0,0,5602,mended RTL with the TSTORE check per load tag (23657 cells) on release 1.1.1's flow: bank write data slowed by the capture-mode final ECO; top tree skew 43.9 ps at SS
+conure_vpu_m02,conure_vpu,finish,69.0,0,27.6,0,0,5602,same with the eco_func stage of f97c8c7: development sign-off failed electrical (3 u_pair0 inputs over their slew limit; worst uop_imm[9] 0.2753 ns against 0.2555) besides levels and record; tree skew 43.9 ps
+conure_vpu_m03,conure_vpu,finish,60.8,0,26.2,0,0,5430,TSTORE check without a compare per tag (22983 cells) with skew tuning; eco_func; M6 and M7 held back 0: sign-off slew 1 pin over (u_pair0/scan_in[5] 0.269 ns against 0.2488); dropped
+conure_vpu_m04,conure_vpu,finish,68.8,0,25.9,0,0,5430,TSTORE check without a compare per tag on release 1.1.1's flow: tree skew 31.4 ps at SS and 21.7 at FF; sign-off slack and electrical pass; record written on 10dff30 (27 passed; levels failed with no partition run beside it)
+release_1.2,both,signoff,77.7,0,7.7,0,0,5430,make signoff from a fresh clone of 10dff30: every sign-off and release run PASS; status 2 (flat IR stopped: no SciPy on the replaced machine; passed after installing it); release run from a fresh clone of d1c6abe: see runs/release_1.2.rst

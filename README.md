@@ -14,38 +14,21 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 512-bit memory channels, the reduction tree and the register ring. It is built
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
-**Status: release 1.1.1 (commit `b251329`,
-[runs/release_1.1.1.rst](runs/release_1.1.1.rst)) signs off both levels in
+**Status: release 1.2 (commit `d1c6abe`,
+[runs/release_1.2.rst](runs/release_1.2.rst)) signs off both levels in
 both power workloads.** From one fresh clone, `make signoff` ended with
-status 0 (every project check and target met), and every sign-off run and
-every `signoff run --release` of both levels in both workloads read
-`SIGNOFF PASS`. It keeps release 1.1's RTL, constraints and grid and
-changes the flow: each gated branch of the partition's clock tree is sped
-up by its gate's and buffer's masters (tree skew 20.1 ps at SS against the
-plan's 30 ps, where release 1.1 missed with 32.0 ps), a reroute stage
-follows the last ECO, and the top's last ECO round repairs at FF as well as
-SS. Release 1.1 recovered power at its causes (clock gates on the
-scratchpad banks and on registers that load on a condition, isolation of
-the units that an FMA stream leaves idle), nearly halved the top's hold
-buffers, and brought a single bump row within the flat analysis's 2.4%
-with each register file at the specification's 1.5 mW. What stays open is
-listed under [What is closed and what is open](#what-is-closed-and-what-is-open);
-the single bump row at the register files' view power is a `tool:` row of
+status 0, and every sign-off run and every `signoff run --release` of
+both levels in both workloads read `SIGNOFF PASS`. Release 1.2 mends
+three RTL defects of release 1.1.1: a thread's TLOAD and TSTORE on shared rows now
+keep program order, the register ring crossing's answer words hold still
+through a reset of either domain until the request falls, and the
+scratchpad banks stay idle while the scan-enable register is set. Each
+mend has a test that fails on release 1.1.1's RTL. The flow, the
+constraints (but for one comment) and the grid are release 1.1.1's, and
+the partition's layout is unchanged. What stays open is listed under
+[What is closed and what is open](#what-is-closed-and-what-is-open); the
+single bump row at the register files' view power is a `tool:` row of
 sign-off's.
-
-**Main after release 1.1.1** mends three RTL defects: a thread's TLOAD and
-TSTORE on shared rows now keep program order, the ring crossing's answer
-words hold still through a reset of either domain until the request falls,
-and the scratchpad banks stay idle while the scan-enable register is set.
-The flow is release 1.1.1's. Its development layouts are in
-[runs/main_after_1.1.1.rst](runs/main_after_1.1.1.rst). A fresh clone of
-`10dff30` ran `make signoff` from 01:05 to 02:17 UTC on 2026-12-23: every
-sign-off run and every `signoff run --release` of both levels in both
-workloads passed, but the make ended with status 2, because this machine
-lacked SciPy for the flat IR analysis; installed afterwards, `make flat-ir
-flat-ir-single` passed in that clone. The release run of release 1.2 from a
-fresh clone of `d1c6abe` had not ended when this was written, and the
-figures below are release 1.1.1's.
 
 ## Releases
 
@@ -62,110 +45,84 @@ run's records. To rebuild a release, clone the repository, then:
 | 1.0.1 | `8b4c92b` | `dff0b96` | the GDS inside the outline, the tree targets, the flat IR with two rows ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
 | 1.1 | `cc4d1f6` | `4bcabe6` | power recovery, the top's hold repair, the single row at 1.5 mW a register file ([runs/release_1.1.rst](runs/release_1.1.rst)) |
 | 1.1.1 | `b251329` | `82b0479` | release 1.1 with the partition's tree within 30 ps; `make signoff` status 0, every run and release run passes ([runs/release_1.1.1.rst](runs/release_1.1.1.rst)) |
+| 1.2 | `d1c6abe` | `@RECORD@` | the three RTL mends: transfer order, the ring crossing through resets, the scratchpad in scan shift; `make signoff` status 0 ([runs/release_1.2.rst](runs/release_1.2.rst)) |
 
 [runs/releases.rst](runs/releases.rst) keeps the same list.
 
-## Release 1.1.1 against release 1.1
+## Release 1.2 against release 1.1.1
 
-Release 1.1.1 changes the flow only; the RTL, the constraints and the grid
-are release 1.1's. Records: [runs/release_1.1.1.rst](runs/release_1.1.1.rst)
-(the release run), [runs/main_after_1.1.rst](runs/main_after_1.1.rst) (the
-development runs before it), [runs/clock_tree_skew.rst](runs/clock_tree_skew.rst)
-(the attempts on the partition's tree), [runs/runs.csv](runs/runs.csv).
+Release 1.2 changes the RTL of the top only. Records:
+[runs/release_1.2.rst](runs/release_1.2.rst) (the release run),
+[runs/main_after_1.1.1.rst](runs/main_after_1.1.1.rst) (the development
+layouts before it), [runs/runs.csv](runs/runs.csv). The commits give each
+defect's cause, mend and test.
 
-- The partition's clock stage speeds up each gated branch: the gate is
-  tried at x2 to x5 and the buffer below it at each size no weaker than its
-  own, in R, L and SLVT, and each keeps the master that brings its
-  registers' mean latency nearest the free registers'. Letting each gate
-  drive its registers itself balanced the tree as well, but failed
-  sign-off's clock slew at TT (81.0 ps against 60) and was dropped.
-- A reroute stage after the last ECO routes again the nets in and around
-  any router marker; a trial layout had nine shorts there, and the stage
-  passes a clean layout through.
-- The top's last ECO round repairs at FF as well as SS: at SS alone it left
-  one bank chain register 9.7 ps short of hold at FF in shift and capture.
-- The top was synthesized again on the partition's new views, and the
-  shift workload's record was renewed on that layout.
+- Transfer order: the sequencer holds a TLOAD or TSTORE in its hand-off
+  register while it shares rows with an earlier transfer of its thread
+  that the other engine has yet to read or write. A TSTORE waits for every
+  line of its thread that the load engine has requested, and for the
+  shared lines not yet requested. Test: `tests/unit/conure_vpu_order_tb.sv`.
+- Ring crossing: the core half loads the answer words once per request,
+  outside its reset, and keeps them until the request falls, through a
+  reset of either half; a request still up when it leaves reset is answered
+  again with the same words, or refused with `err` = 1 if it was never
+  answered. The ring half starts a request only after the previous
+  acknowledge has fallen. Test: `tests/unit/vpu_ring_cdc_tb.sv`, which
+  checks that the answer words stay still from the acknowledge until the
+  request falls, with a core reset and a short ring reset at every offset.
+- Scan shift: both banks' enables and writes are held off while the top's
+  scan-enable register is set. Test: `tests/unit/vpu_scratchpad_scan_tb.sv`.
 
-Every figure of release 1.1.1 below is from its release run (a fresh clone
-of `b251329`, [runs/release_1.1.1.rst](runs/release_1.1.1.rst)).
+Every figure of release 1.2 below is from its release run (a fresh clone
+of `d1c6abe`), but the placed cells, hold buffers and tree figures,
+which come from `make targets` in that run as well.
 
-| Figure | Release 1.1 | Release 1.1.1 | Run of release 1.1.1 |
+| Figure | Release 1.1.1 | Release 1.2 | Run of release 1.2 |
 |---|---|---|---|
-| `make signoff` status | 2 (partition tree skew) | 0 | `make signoff` |
-| Partition tree skew, SS / FF (30 ps) | **32.0** / 23.6 ps | 20.1 / 24.5 ps | `make targets` |
-| Top tree skew, SS / FF (40 ps) | 33.6 / 32.7 ps | 39.0 / 28.5 ps | `make targets` |
+| `make signoff` status | 0 | 0 | `make signoff` |
 | Sign-off, partition func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `vpu_pair`, `vpu_pair_shift`, and with `--release` |
 | Sign-off, top func / shift | PASS 30 / PASS 30 | PASS 30 / PASS 30 | `conure_vpu`, `conure_vpu_shift`, and with `--release` |
-| Power, partition, func / shift | 17.29 / 2.88 mW | 17.32 / 2.88 mW | `vpu_pair`, `vpu_pair_shift` |
-| Power, whole unit, func / shift | 81.25 / 22.11 mW | 81.20 / 22.01 mW | `conure_vpu`, `conure_vpu_shift` |
-| Setup at SS, hold at FF, partition | +16.6, +10.2 ps | +20.3, +11.1 ps | `vpu_pair` |
-| Setup at SS, hold at FF, top | +57.0, +9.0 ps | +72.2, +10.3 ps | `conure_vpu` |
-| IR, partition, func, VDD / VSS (0.5%) | 0.39% / 0.38% | 0.40% / 0.38% | `vpu_pair` |
-| IR, top, two rows, func (1.9%) | 0.79% / 0.94% | 0.81% / 0.92% | `conure_vpu` |
-| IR, top, two rows, shift (1.9%) | 0.45% / 0.38% | 0.42% / 0.38% | `conure_vpu_shift` |
-| IR, top, one row (1.9%) | 1.73% / 2.20% | 1.73% / 2.20% (`tool:` row) | `conure_vpu_single` |
-| IR, flat, two rows, func (2.4%) | 1.79% / 1.95% | 1.80% / 1.94% | `make flat-ir` |
-| IR, flat, two rows, shift (2.4%) | 0.74% / 0.63% | 0.68% / 0.62% | `make flat-ir` |
-| IR, flat, one row, views' power (2.4%) | 3.71% / 4.47% | 3.69% / 4.48% | `make flat-ir` (reported only) |
-| IR, flat, one row, 1.5 mW a register file (2.4%) | 2.17% / 2.36% | 2.09% / 2.37% | `make flat-ir-single` |
-| Flat timing, func SS setup / FF hold | +10.0 / +8.8 ps | +7.2 / +8.9 ps | `make flat-timing` |
-| Flat timing, shift and capture FF hold | +8.5 ps | +10.7 ps | `make flat-timing` |
-| Flat clock spread of the strip, SS / FF | 69.8 / 49.3 ps | 62.7 / 56.7 ps | `make flat-timing` (no target) |
-| Synthesized cells, partition / top | 17,738 / 23,222 | 17,738 / 22,562 | sign-off `size` |
-| Cell area, partition / top | 2,627 / 5,561 um2 | 2,644 / 5,370 um2 | sign-off `placement` |
-| Placed cells, partition / top | 19,823 / 38,427 | 19,838 / 35,222 | `make targets` (cells without fill and taps) |
-| Hold buffers, partition / top (10% of area) | 1.64% / 5.17% (4,329 cells) | 1.41% / 4.29% (3,370 cells) | `make targets` |
+| Setup at SS, hold at FF, partition | +20.3, +11.1 ps | +20.3, +11.1 ps | `vpu_pair` |
+| Setup at SS, hold at FF, top | +72.2, +10.3 ps | +77.7, +7.7 ps | `conure_vpu` |
+| Flat timing, func SS setup / FF hold | +7.2 / +8.9 ps | +7.2 / +8.1 ps | `make flat-timing` |
+| Flat timing, shift and capture FF hold | +10.7 ps | +8.1 ps | `make flat-timing` |
+| Power, partition, func / shift | 17.32 / 2.88 mW | 17.32 / 2.88 mW | `vpu_pair`, `vpu_pair_shift` |
+| Power, whole unit, func / shift | 81.20 / 22.01 mW | 81.25 / 21.95 mW | `conure_vpu`, `conure_vpu_shift` |
+| IR, partition, func, VDD / VSS (0.5%) | 0.40% / 0.38% | 0.40% / 0.38% | `vpu_pair` |
+| IR, top, two rows, func (1.9%) | 0.81% / 0.92% | 0.80% / 0.91% | `conure_vpu` |
+| IR, top, two rows, shift (1.9%) | 0.42% / 0.38% | 0.42% / 0.36% | `conure_vpu_shift` |
+| IR, top, one row (1.9%) | 1.73% / 2.20% (`tool:` row) | 1.74% / 2.21% (`tool:` row) | `conure_vpu_single` |
+| IR, flat, two rows, func (2.4%) | 1.80% / 1.94% | 1.80% / 1.94% | `make flat-ir` |
+| IR, flat, two rows, shift (2.4%) | 0.68% / 0.62% | 0.58% / 0.49% | `make flat-ir` |
+| IR, flat, one row, views' power (2.4%) | 3.69% / 4.48% | 3.69% / 4.48% | `make flat-ir` (reported only) |
+| IR, flat, one row, 1.5 mW a register file (2.4%) | 2.09% / 2.37% | 2.12% / 2.37% | `make flat-ir-single` |
+| Flat clock spread of the strip, SS / FF | 62.7 / 56.7 ps | 49.1 / 47.3 ps | `make flat-timing` (no target) |
+| Synthesized cells, partition / top | 17,738 / 22,562 | 17,738 / 22,983 | sign-off `size` |
+| Cell area, partition / top | 2,644 / 5,370 um2 | 2,644 / 5,430 um2 | sign-off `placement` |
+| Placed cells, partition / top | 19,838 / 35,222 | 19,838 / 36,024 | `make targets` (cells without fill and taps) |
+| Hold buffers, partition / top (10% of area) | 1.41% / 4.29% (3,370 cells) | 1.41% / 5.03% (4,114 cells) | `make targets` |
+| Top tree skew, SS / FF (40 ps) | 39.0 / 28.5 ps | 31.4 / 21.7 ps | `make targets` |
 | Shift simulation, four-state reset check | 64 / 0, 20 / 0 | 64 / 0, 20 / 0 | `make scan-sim xsim` |
 
-CI (`make ci`, 17 steps with the unit tests) on a fresh clone of `0dbbd6f`,
-whose design and flow are those of `b251329`, with an empty home, on an idle
-machine: 17 passed, 0 failed in 1,136 s.
+## Release 1.2 against the specification
 
-## Release 1.1 against release 1.0.1
-
-Power and drop are at SS, 0.63 V and 100 C, at the functional peak unless
-marked. Every figure is from the two releases' runs, but release 1.0.1's
-single-row flat figure at 1.5 mW, which comes from a rebuild of `dff0b96`.
-
-| Figure | Release 1.0.1 | Release 1.1 | Run of release 1.1 |
+| Target | Specification | Measured | Run of release 1.2 |
 |---|---|---|---|
-| Power, partition, func / shift | 18.69 / 2.97 mW | 17.29 / 2.88 mW | `vpu_pair`, `vpu_pair_shift` |
-| Power, whole unit, func / shift | 91.7 / 22.8 mW | 81.25 / 22.11 mW | `conure_vpu`, `conure_vpu_shift` |
-| IR, partition, func, VDD / VSS (0.5%) | 0.39% / 0.38% | 0.39% / 0.38% | `vpu_pair` |
-| IR, top, two rows, func (1.9%) | 1.09% / 1.01% | 0.79% / 0.94% | `conure_vpu` |
-| IR, top, two rows, shift (1.9%) | 0.43% / 0.40% | 0.45% / 0.38% | `conure_vpu_shift` |
-| IR, flat, two rows, func (2.4%) | 1.86% / 2.05% | 1.79% / 1.95% | `make flat-ir` |
-| IR, flat, two rows, shift (2.4%) | 0.57% / 0.52% | 0.74% / 0.63% | `make flat-ir` |
-| IR, top, one row (1.9%) | 1.85% / 2.47% | 1.73% / 2.20% (`tool:` row) | `conure_vpu_single` |
-| IR, flat, one row, views' power (2.4%) | 3.95% / 5.29% | 3.71% / 4.47% | `make flat-ir` |
-| IR, flat, one row, 1.5 mW a register file (2.4%) | 2.39% / 2.92% | 2.17% / 2.36% | `make flat-ir-single` |
-| Setup at SS, partition / top | +32.0 / +38.4 ps | +16.6 / +57.0 ps | `vpu_pair`, `conure_vpu` |
-| Hold at FF, partition / top | +10.8 / +6.2 ps | +10.2 / +9.0 ps | `vpu_pair`, `conure_vpu` |
-| Synthesized cells, partition / top | 18,078 / 24,263 | 17,738 / 23,222 | sign-off `size` |
-| Cell area, partition / top | 2,629 / 5,857 um2 | 2,627 / 5,561 um2 | sign-off `placement` |
-| Hold buffers in the top (`make targets`) | 7.83% of cell area | 5.17% of cell area (4,329 cells, 287.7 um2) | `make targets` |
-| Placed cells, partition / top | 19,929 / 40,921 | 19,823 / 38,427 | sign-off `placement` |
-
-## Release 1.1.1 against the specification
-
-| Target | Specification | Measured | Run of release 1.1.1 |
-|---|---|---|---|
-| Clock | 1.176 ns at SS | setup +20.3 ps (partition), +72.2 ps (top); hold +11.1 ps, +10.3 ps (all modes, SS/TT/FF) | `vpu_pair`, `conure_vpu` |
-| Flat timing across the hierarchy | met | func setup +7.2 ps at SS, hold +8.9 ps at FF; shift and capture hold +10.7 ps at FF | `make flat-timing` |
-| Static IR, top, two rows | 1.9% per rail | 0.81% / 0.92% func, 0.42% / 0.38% shift | `conure_vpu`, `conure_vpu_shift` |
-| Static IR, whole strip flat, two rows | 2.4% per rail | 1.80% / 1.94% func, 0.68% / 0.62% shift | `make flat-ir` |
-| Static IR, one row, 1.5 mW a register file | 2.4% per rail | 2.09% / 2.37% | `make flat-ir-single` |
+| Clock | 1.176 ns at SS | setup +20.3 ps (partition), +77.7 ps (top); hold +11.1 ps, +7.7 ps (all modes, SS/TT/FF) | `vpu_pair`, `conure_vpu` |
+| Flat timing across the hierarchy | met | func setup +7.2 ps at SS, hold +8.1 ps at FF; shift and capture hold +8.1 ps at FF | `make flat-timing` |
+| Static IR, top, two rows | 1.9% per rail | 0.80% / 0.91% func, 0.42% / 0.36% shift | `conure_vpu`, `conure_vpu_shift` |
+| Static IR, whole strip flat, two rows | 2.4% per rail | 1.80% / 1.94% func, 0.58% / 0.49% shift | `make flat-ir` |
+| Static IR, one row, 1.5 mW a register file | 2.4% per rail | 2.12% / 2.37% | `make flat-ir-single` |
 | Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` in sign-off |
-| Placed cells | about 129,000 | 4 x 19,838 + 35,222 = 114,574 (without fill and taps) | `make targets` |
+| Placed cells | about 129,000 | 4 x 19,838 + 36,024 = 115,376 (without fill and taps) | `make targets` |
 | SRAMs | 14 | 14 (3 per partition, 2 in the top) | layout |
 | Partition utilization | 54% within 4 points | 56.6% | `make targets` |
 | Channels between partitions | at most 12 um | 10.04 um | `make targets` |
-| SLVT share | at most 35% of cells | 7.6% partition, 1.4% top | `make targets` |
-| Hold-buffer area | under 10% of cell area | 1.41% partition, 4.29% top | `make targets` |
-| Clock skew, top tree | 40 ps | 39.0 ps at SS, 28.5 ps at FF | `make targets` |
+| SLVT share | at most 35% of cells | 7.6% partition, 1.6% top | `make targets` |
+| Hold-buffer area | under 10% of cell area | 1.41% partition, 5.03% top | `make targets` |
+| Clock skew, top tree | 40 ps | 31.4 ps at SS, 21.7 ps at FF | `make targets` |
 | Clock skew, partition tree | 30 ps | 20.1 ps at SS, 24.5 ps at FF | `make targets` |
-| Insertion delay of the five domains | means within 100 ps | 29.2 ps apart at SS, 29.7 ps at FF | `make targets` |
+| Insertion delay of the five domains | means within 100 ps | 24.1 ps apart at SS, 22.0 ps at FF | `make targets` |
 | M6 power share over the middle of the strip | at most 30% | 20.1% | floorplan check |
 | Scan chains | 40, within 2% per phase | 40 | `make chain-defs` |
 | Shift simulation through every chain | passes | 64 passed, 0 failed | `make scan-sim` |
@@ -173,6 +130,24 @@ single-row flat figure at 1.5 mW, which comes from a rebuild of `dff0b96`.
 | Testbench, coverage, mutants | pass | pass at both levels | sign-off |
 
 ## What is closed and what is open
+
+Closed in release 1.2 ([runs/release_1.2.rst](runs/release_1.2.rst)):
+
+- A thread's TLOAD and TSTORE on shared rows keep program order in both
+  directions; `tests/unit/conure_vpu_order_tb.sv` failed 6 of 131 checks
+  on release 1.1.1's RTL and passes.
+- The ring crossing's answer words stay still from the acknowledge until
+  the request falls, through a core reset or a ring reset alone;
+  `tests/unit/vpu_ring_cdc_tb.sv` failed 180 checks on release 1.1.1's RTL
+  and passes. The crossing waiver of the answer words and the comment on
+  the clk to ring_clk exceptions describe the mended crossing.
+- Neither scratchpad bank is enabled or written while the top's scan-enable
+  register is set; `tests/unit/vpu_scratchpad_scan_tb.sv` failed 5 of 10
+  checks on release 1.1.1's RTL and passes.
+- The interface specification and the plan: the edge at which a ring reset
+  lowers the ring outputs, and eleven gaps, each checked against the RTL.
+- The top's tree spreads 31.4 ps at SS against 40 ps (39.0 ps in release
+  1.1.1).
 
 Closed in release 1.1.1 ([runs/release_1.1.1.rst](runs/release_1.1.1.rst)):
 
@@ -232,27 +207,33 @@ Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- The top's tree spreads 39.0 ps at SS against its 40 ps (33.6 ps in
-  release 1.1, before the top was synthesized and repaired again on the
-  partition's new views); it was not tuned again.
+- A TSTORE waits for every line that the load engine has requested for its
+  thread, not only for the lines whose rows it shares, so it can wait
+  longer than program order needs. The precise check per load tag cost
+  1,095 cells, and its layouts failed sign-off's slew at `u_pair0`'s
+  channel-side pins on every flow variant tried
+  ([runs/main_after_1.1.1.rst](runs/main_after_1.1.1.rst)).
+- `u_pair0`'s inputs on the channel side are driven from the west column
+  over 70 um of wire that the router can lengthen to 190 um; sign-off's
+  slew check passes on the release layout, but a layout change can break
+  it, as it did on the development layouts.
 - At the register files' view power the single row misses the top's 1.9%
-  (VSS 2.20%) and the flat 2.4% (VSS 4.48%); a tile with such register files
+  (VSS 2.21%) and the flat 2.4% (VSS 4.48%); a tile with such register files
   needs two rows.
 - The single row's flat margin at 1.5 mW is 0.03% of the supply (2.37%
   against 2.4% on VSS at `u_pair3`'s register file A), inside the 0.1% by
   which the model of a macro's current moves the figure. Every IR figure
   rests on the SRAMs' typical-only views and estimated power.
-- The top keeps 3,370 hold buffers (4.29% of its cell area); in release
-  1.1, 3,215 of its 3,884 ended on data inputs: the fill data registers
-  behind ports budgeted from the mean clock arrival, and the store data
-  registers between gated subtrees. They were not counted by endpoint
-  again in release 1.1.1. A third grid attempt for the single
-  row (six M6 sets over `u_pair3`) was built wrongly (its keepouts dropped
-  the base M6 straps) and not repeated.
-- Across the five clock domains the strip's registers spread 62.7 ps at
-  SS (56.7 ps at FF); no target bounds the flat figure.
-- Mutant 29 of sign-off's top (`test_mode` into the ring clock mux) survives
-  sign-off's bench; a unit test kills it.
+- The top keeps 4,114 hold buffers (5.03% of its cell area, 3,370 in
+  release 1.1.1) and its hold slack at FF is +7.7 ps (+10.3 ps); they were
+  not counted by endpoint. A third grid attempt for the single row (six M6
+  sets over `u_pair3`) was built wrongly (its keepouts dropped the base M6
+  straps) and not repeated.
+- Across the five clock domains the strip's registers spread 49.1 ps at
+  SS (47.3 ps at FF); no target bounds the flat figure.
+- Mutants 25, 29, 93 and 97 of sign-off's top survive sign-off's bench
+  (28 of 30 caught, 18 of 20 in control logic); a unit test kills each
+  ([doc/mutants.rst](doc/mutants.rst)).
 
 ## Documents
 
@@ -292,8 +273,9 @@ sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
 equivalence proof of the placed partition, and the early sign-off of both
-levels. On a fresh clone of commit `0dbbd6f`, with an empty home, all 17
-passed in 1,136 s on an idle machine.
+levels. On a fresh clone of commit `b98492f` (the design and flow of
+release 1.2), with an empty home, all 17 passed in 1,221 s, beside two
+sign-off runs.
 
 `make` builds both levels to GDS, the hand-off views and the pictures
 (`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC per level
