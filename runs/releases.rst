@@ -50,7 +50,7 @@ The repository carries no tags, so a release is named by its commit alone.
        sign-off) (``runs/release_1.1.1.rst``)
    * - 1.2
      - ``d1c6abe``
-     - ``@RECORD@``
+     - ``0ec4a85``
      - Both levels in both workloads with the three RTL mends (transfer
        order, the ring crossing through resets, the scratchpad in scan
        shift) on release 1.1.1's flow; the single bump row at 1.5 mW a
