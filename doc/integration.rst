@@ -77,6 +77,15 @@ core reset alone, keep answering the requests that were in flight: the unit
 accepts and drops their lines, and reuses their tags only afterwards. A line
 with a tag that matches nothing is accepted and dropped.
 
+The unit keeps a thread's fills and stores on one memory line in program
+order only up to its ports. It presents a fill request for a line only after
+every earlier store line of the thread to that line has been accepted, and a
+store line only after every earlier fill request of the thread for that line
+has been taken. Your memory channel must answer each fill request with the
+line as every store line accepted before the request was taken left it, and a
+store line accepted after the request was taken must not change that answer.
+The unit keeps no order between the two threads on a memory line.
+
 Scan
 ----
 

@@ -381,12 +381,12 @@ Instructions
        words
    * - 3C
      - TLOAD
-     - For k = 0 .. ``count``-1: memory line ``iss_scalar[25:0] + k`` to rows
-       ``row+2k`` and ``row+2k+1`` (modulo 128)
+     - For k = 0 .. ``count``-1: memory line ``iss_scalar[25:0] + k`` (modulo
+       2\ :sup:`26`) to rows ``row+2k`` and ``row+2k+1`` (modulo 128)
    * - 3D
      - TSTORE
      - For k = 0 .. ``count``-1: rows ``row+2k`` and ``row+2k+1`` to memory
-       line ``iss_scalar[25:0] + k``
+       line ``iss_scalar[25:0] + k`` (modulo 2\ :sup:`26`)
    * - 3E
      - VSYNC
      - Wait until every earlier TLOAD and TSTORE of the thread has completed
@@ -545,14 +545,21 @@ channels.
        never a mix within a row
    * - TSTORE reading a row that a later VST writes
      - Either order. The line carries the old or the new row
-   * - TLOAD and TSTORE of one thread that share a row
-     - Program order. A TLOAD is handed to its engine only after earlier
-       TSTOREs of the thread have read every shared row. A TSTORE is handed
-       to its engine only after every line that earlier TLOADs of the thread
-       have requested is written, and every shared line that they have yet
-       to request
+   * - TLOAD and TSTORE of one thread that share a row or a memory line
+     - Program order. A TLOAD is handed to its engine only after every
+       earlier TSTORE of the thread has read each row that the TLOAD writes
+       and has had each line that the TLOAD fills accepted on the store
+       channel. A TSTORE is handed to its engine only after every earlier
+       TLOAD of the thread has been handed to the load engine and the load
+       engine has written every line that it took for the thread, shared or
+       not. A fill request therefore never overtakes an earlier store line of
+       the thread to its memory line, and a store line never overtakes an
+       earlier fill request of the thread for its memory line
    * - TLOAD and TSTORE of different threads that share a row
      - Either order for each row. The line carries the old or the new row
+   * - TLOAD and TSTORE of different threads on one memory line
+     - Either order. The rows receive the line as it was before or after
+       the store line
    * - Two outstanding TLOADs writing one row
      - Either order. The row ends with either line's data
    * - VSYNC

@@ -14,8 +14,6 @@ module vpu_load_engine (
   output logic [1:0]   load_pending,
   output logic         load_busy,
   input  logic         check_thread,
-  input  logic [5:0]   check_line,
-  input  logic [6:0]   check_count,
   output logic         check_meet,
   output logic         fill_req_valid,
   output logic [25:0]  fill_req_addr,
@@ -282,33 +280,10 @@ module vpu_load_engine (
 
   assign load_busy = cmd_active || fill_req_valid || load_pending != 2'b00;
 
-  // Compare two transfers' row pairs, each a range of lines that wraps at 64
-  function automatic logic lines_meet(input logic [5:0] line_a, input logic [7:0] count_a,
-                                      input logic [5:0] line_b, input logic [7:0] count_b);
-    logic [5:0] a_to_b;
-    logic [5:0] b_to_a;
-
-    a_to_b = line_b - line_a;
-    b_to_a = line_a - line_b;
-    lines_meet = count_a != 8'd0 && count_b != 8'd0
-              && (8'(a_to_b) < count_a || 8'(b_to_a) < count_b);
-  endfunction
-
-  // Report rows of a thread not yet written, for a TSTORE of the same thread
-  // that waits for them: lines not yet requested that meet its rows, and
-  // every line of the thread requested, on the way or buffered (stale ones
-  // excepted, as they are dropped)
-  logic [15:0] line_live;
-  logic [15:0] tag_meet;
-  logic        command_meet;
-  logic        buffer_meet;
-
-  assign line_live = in_flight | sent_mask | (fill_req_valid ? 16'd1 << fill_req_tag : 16'd0);
-  assign tag_meet = line_live & (check_thread ? tag_thread : ~tag_thread);
-
-  assign command_meet = cmd_active && cmd_thread == check_thread
-                     && lines_meet(cmd_row[6:1], 8'(cmd_left), check_line, 8'(check_count));
-  assign buffer_meet = buf_valid && buf_thread == check_thread;
-  assign check_meet = check_count != 7'd0 && (command_meet || buffer_meet || tag_meet != 16'd0);
+  // Report a thread with lines still owed, for a TSTORE of that thread: it
+  // is handed to the store engine only after every line of the thread's
+  // TLOADs taken here is written, so that it reads no row and overtakes no
+  // fill request before an earlier TLOAD of the thread is done with it
+  assign check_meet = load_pending[check_thread];
 
 endmodule

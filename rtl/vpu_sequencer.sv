@@ -599,19 +599,39 @@ module vpu_sequencer (
               && (8'(a_to_b) < count_a || 8'(b_to_a) < count_b);
   endfunction
 
-  // Hold a transfer while rows that it shares with an earlier transfer of
-  // its thread on the other engine are still to be read or written. Each
-  // engine reports its own rows against the other's register, and the two
-  // registers are compared here.
+  // Compare two ranges of memory lines, each wrapping at 2^26. One
+  // difference serves both directions, because a count is below 128: B lies
+  // behind A by less than count_b exactly when the difference is within 128
+  // of 2^26 and its low bits plus count_b pass 128.
+  function automatic logic addrs_meet(input logic [25:0] addr_a, input logic [6:0] count_a,
+                                      input logic [25:0] addr_b, input logic [6:0] count_b);
+    logic [25:0] a_to_b;
+    logic [7:0]  wrapped;
+
+    a_to_b = addr_b - addr_a;
+    wrapped = {1'b0, a_to_b[6:0]} + {1'b0, count_b};
+    addrs_meet = count_a != 7'd0 && count_b != 7'd0
+              && ((a_to_b[25:7] == 19'd0 && a_to_b[6:0] < count_a)
+                  || (&a_to_b[25:7] && wrapped > 8'd128));
+  endfunction
+
+  // Keep a thread's TLOADs and TSTOREs in program order where they share
+  // rows or memory lines. A TLOAD waits while an earlier TSTORE of its
+  // thread has a shared row still to read or a shared memory line still to
+  // be accepted on the store channel: the store engine reports its own, and
+  // a TSTORE still held here is compared with the TLOAD's register. A TSTORE
+  // waits while an earlier TLOAD of its thread is held here or owes the load
+  // engine any line.
   logic held_meet;
   logic tload_wait;
   logic tstore_wait;
 
   assign held_meet = tload_full & tstore_full & (tload_thread == tstore_thread)
-                   & lines_meet(tload_row[6:1], 8'(tload_count), tstore_row[6:1], 8'(tstore_count));
+                   & (lines_meet(tload_row[6:1], 8'(tload_count), tstore_row[6:1], 8'(tstore_count))
+                      | addrs_meet(tload_line, tload_count, tstore_line, tstore_count));
 
   assign tload_wait  = store_meet | (held_meet & tload_behind);
-  assign tstore_wait = load_meet | (held_meet & tstore_behind);
+  assign tstore_wait = load_meet | (tload_full & (tload_thread == tstore_thread) & tstore_behind);
 
   assign tload_valid  = tload_full & ~tload_wait;
   assign tstore_valid = tstore_full & ~tstore_wait;

@@ -14,6 +14,7 @@ module vpu_store_engine (
   output logic         store_busy,
   input  logic         check_thread,
   input  logic [5:0]   check_line,
+  input  logic [25:0]  check_addr,
   input  logic [6:0]   check_count,
   output logic         check_meet,
   output logic         srd_valid,
@@ -237,15 +238,49 @@ module vpu_store_engine (
               && (8'(a_to_b) < count_a || 8'(b_to_a) < count_b);
   endfunction
 
-  // Report rows of a thread not yet read, for a TLOAD of the same thread
-  // that waits for them: the line being read and the lines still to start
+  // Compare two ranges of memory lines, each wrapping at 2^26. One
+  // difference serves both directions, because a count is below 128: B lies
+  // behind A by less than count_b exactly when the difference is within 128
+  // of 2^26 and its low bits plus count_b pass 128.
+  function automatic logic addrs_meet(input logic [25:0] addr_a, input logic [6:0] count_a,
+                                      input logic [25:0] addr_b, input logic [6:0] count_b);
+    logic [25:0] a_to_b;
+    logic [7:0]  wrapped;
+
+    a_to_b = addr_b - addr_a;
+    wrapped = {1'b0, a_to_b[6:0]} + {1'b0, count_b};
+    addrs_meet = count_a != 7'd0 && count_b != 7'd0
+              && ((a_to_b[25:7] == 19'd0 && a_to_b[6:0] < count_a)
+                  || (&a_to_b[25:7] && wrapped > 8'd128));
+  endfunction
+
+  // Place one memory line within a range of lines
+  function automatic logic addr_within(input logic [25:0] addr, input logic [25:0] first,
+                                       input logic [6:0] count);
+    logic [25:0] offset;
+
+    offset = addr - first;
+    addr_within = offset < 26'(count);
+  endfunction
+
+  // Report what a TLOAD of the same thread waits for: rows not yet read that
+  // it writes (the line being read and the lines still to start), and memory
+  // lines not yet accepted on the store channel that it fills (the lines
+  // still to start, the line in the buffer and the line on the port)
   logic read_meet;
   logic command_meet;
+  logic buffer_meet;
+  logic port_meet;
 
   assign read_meet = reading && buf_thread == check_thread
                   && lines_meet(read_row, 8'd1, check_line, 8'(check_count));
   assign command_meet = cmd_active && cmd_thread == check_thread
-                     && lines_meet(cmd_row[6:1], 8'(cmd_left), check_line, 8'(check_count));
-  assign check_meet = read_meet || command_meet;
+                     && (lines_meet(cmd_row[6:1], 8'(cmd_left), check_line, 8'(check_count))
+                         || addrs_meet(cmd_line, cmd_left, check_addr, check_count));
+  assign buffer_meet = buf_used && buf_thread == check_thread
+                    && addr_within(buf_line, check_addr, check_count);
+  assign port_meet = store_valid && store_thread == check_thread
+                  && addr_within(store_addr, check_addr, check_count);
+  assign check_meet = read_meet || command_meet || buffer_meet || port_meet;
 
 endmodule

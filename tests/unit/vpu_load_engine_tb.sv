@@ -41,8 +41,6 @@ module vpu_load_engine_tb;
     .load_pending   (load_pending),
     .load_busy      (load_busy),
     .check_thread   (1'b0),
-    .check_line     (6'd0),
-    .check_count    (7'd0),
     .check_meet     (),
     .fill_req_valid (fill_req_valid),
     .fill_req_addr  (fill_req_addr),
