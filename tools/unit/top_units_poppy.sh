@@ -39,6 +39,7 @@ run_test vpu_scratchpad_scan "$rtl/vpu_scratchpad.sv" "$rtl/vpu_spad_ram.sv" "$r
 run_test vpu_ring_cdc "$rtl/vpu_ring_cdc.sv" "$rtl/vpu_reset_ctrl.sv" "$rtl/vpu_sync.sv"
 run_test conure_vpu_smoke "$rtl"/*.sv "$root"/tb/models/*.v
 run_test conure_vpu_order "$rtl"/*.sv "$root"/tb/models/*.v
+run_test conure_vpu_memorder "$rtl"/*.sv "$root"/tb/models/*.v
 
 echo "top_units_poppy: $((count - failures)) passed, $failures failed"
 [ "$failures" = 0 ]
