@@ -24,8 +24,8 @@ Sign-off results
 
 The table gives sign-off's coverage and mutant checks of the current RTL,
 for the partition from its own runs and for the top from a whole run of the
-top on the RTL with the transfer order, ring crossing and scan mends. Both
-checks pass at both levels. No mutant falls in the register-file clock
+top on the RTL with the memory-line order of TLOAD and TSTORE. Both checks
+pass at both levels. No mutant falls in the register-file clock
 gates.
 
 .. list-table::
@@ -44,11 +44,11 @@ gates.
      - 20 of 20, with 4 more proved equivalent
      - 1
    * - ``conure_vpu``
-     - 99.7 % (1652 of 1657)
-     - 99.5 % (826 of 830)
+     - 99.7 % (1663 of 1668)
+     - 99.4 % (825 of 830)
      - 28 of 30, with 1 more proved equivalent
-     - 18 of 20
-     - 4
+     - 17 of 20
+     - 5
 
 Survivors
 ---------
@@ -104,6 +104,16 @@ equivalence.
      - Killed by the partition unit test (1802 passed, 2 failed)
      - Only power changes. The immediate pin clock rises for micro-ops that
        do not read the immediate.
+   * - ``conure_vpu`` 105
+     - ``buf_used && buf_thread == check_thread`` inverted in
+       ``buffer_meet`` (``rtl/vpu_store_engine.sv``), so a TLOAD does not
+       wait for a store line of its thread in the store engine's buffer
+     - Killed by the memory-line order unit test
+       (``tests/unit/conure_vpu_memorder_tb.sv``, 597 passed, 16 failed)
+     - The top-level testbench does not catch it. The unit test gives a
+       thread a TLOAD of a line that an earlier TSTORE of the thread holds in
+       the buffer while the store channel is held off, and the TLOAD then
+       reads the line's old data.
 
 Power-saving loads
 ------------------
