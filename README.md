@@ -14,18 +14,16 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 512-bit memory channels, the reduction tree and the register ring. It is built
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
-**Status: release 1.2 (commit `d1c6abe`,
-[runs/release_1.2.rst](runs/release_1.2.rst)) signs off both levels in
-both power workloads.** From one fresh clone, `make signoff` ended with
-status 0, and every sign-off run and every `signoff run --release` of
-both levels in both workloads read `SIGNOFF PASS`. Release 1.2 mends
-three RTL defects of release 1.1.1: a thread's TLOAD and TSTORE on shared rows now
-keep program order, the register ring crossing's answer words hold still
-through a reset of either domain until the request falls, and the
-scratchpad banks stay idle while the scan-enable register is set. Each
-mend has a test that fails on release 1.1.1's RTL. The flow, the
-constraints (but for one comment) and the grid are release 1.1.1's, and
-the partition's layout is unchanged. What stays open is listed under
+**Status: release 1.3 is in its release run.** Main carries release 1.3's
+RTL, which mends one defect of release 1.2 in the top: a thread's TLOAD
+and TSTORE on one memory line could run out of program order, so a TLOAD
+read a line's data from before or after a TSTORE against the order in
+which the two were issued. The mend has a test that fails on release 1.2's
+RTL. The flow, the constraints and the grid are release 1.2's, and the
+partition's layout is unchanged. The figures below come from the
+development build of commit `431af20`'s layouts, on which both levels pass
+sign-off in both workloads; the release run from a fresh clone replaces
+them when it ends. What stays open is listed under
 [What is closed and what is open](#what-is-closed-and-what-is-open); the
 single bump row at the register files' view power is a `tool:` row of
 sign-off's.
@@ -49,80 +47,65 @@ run's records. To rebuild a release, clone the repository, then:
 
 [runs/releases.rst](runs/releases.rst) keeps the same list.
 
-## Release 1.2 against release 1.1.1
+## Release 1.3 against release 1.2
 
-Release 1.2 changes the RTL of the top only. Records:
-[runs/release_1.2.rst](runs/release_1.2.rst) (the release run),
-[runs/main_after_1.1.1.rst](runs/main_after_1.1.1.rst) (the development
-layouts before it), [runs/runs.csv](runs/runs.csv). The commits give each
-defect's cause, mend and test.
+Release 1.3 changes the RTL of the top only. Records:
+[runs/release_1.3.rst](runs/release_1.3.rst) (the development layouts
+and the release run), [runs/runs.csv](runs/runs.csv). The commit of the
+mend gives its cause and test.
 
-- Transfer order: the sequencer holds a TLOAD or TSTORE in its hand-off
-  register while it shares rows with an earlier transfer of its thread
-  that the other engine has yet to read or write. A TSTORE waits for every
-  line of its thread that the load engine has requested, and for the
-  shared lines not yet requested. Test: `tests/unit/conure_vpu_order_tb.sv`.
-- Ring crossing: the core half loads the answer words once per request,
-  outside its reset, and keeps them until the request falls, through a
-  reset of either half; a request still up when it leaves reset is answered
-  again with the same words, or refused with `err` = 1 if it was never
-  answered. The ring half starts a request only after the previous
-  acknowledge has fallen. Test: `tests/unit/vpu_ring_cdc_tb.sv`, which
-  checks that the answer words stay still from the acknowledge until the
-  request falls, with a core reset and a short ring reset at every offset.
-- Scan shift: both banks' enables and writes are held off while the top's
-  scan-enable register is set. Test: `tests/unit/vpu_scratchpad_scan_tb.sv`.
+- Memory-line order: a TLOAD waits in the sequencer while an earlier
+  TSTORE of its thread has a row that the TLOAD writes still to read, or a
+  memory line that the TLOAD fills not yet accepted on the store channel.
+  A TSTORE waits while an earlier TLOAD of its thread waits in the
+  sequencer or the load engine owes its thread any line. Test:
+  `tests/unit/conure_vpu_memorder_tb.sv`, 39 cases, which failed 32 of 613
+  checks on release 1.2's RTL and passes.
 
-Every figure of release 1.2 below is from its release run (a fresh clone
-of `d1c6abe`), but the placed cells, hold buffers and tree figures,
-which come from `make targets` in that run as well.
-
-| Figure | Release 1.1.1 | Release 1.2 | Run of release 1.2 |
+| Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
-| `make signoff` status | 0 | 0 | `make signoff` |
-| Sign-off, partition func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `vpu_pair`, `vpu_pair_shift`, and with `--release` |
-| Sign-off, top func / shift | PASS 30 / PASS 30 | PASS 30 / PASS 30 | `conure_vpu`, `conure_vpu_shift`, and with `--release` |
+| Sign-off, partition func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `vpu_pair`, `vpu_pair_shift` |
+| Sign-off, top func / shift | PASS 30 / PASS 30 | PASS 29 / PASS 29 and `record` written | `conure_vpu`, `conure_vpu_shift` with `--record` |
 | Setup at SS, hold at FF, partition | +20.3, +11.1 ps | +20.3, +11.1 ps | `vpu_pair` |
-| Setup at SS, hold at FF, top | +72.2, +10.3 ps | +77.7, +7.7 ps | `conure_vpu` |
-| Flat timing, func SS setup / FF hold | +7.2 / +8.9 ps | +7.2 / +8.1 ps | `make flat-timing` |
-| Flat timing, shift and capture FF hold | +10.7 ps | +8.1 ps | `make flat-timing` |
+| Setup at SS, hold at FF, top | +77.7, +7.7 ps | +65.7, +9.6 ps | `conure_vpu` |
+| Flat timing, func SS setup / FF hold | +7.2 / +8.1 ps | +7.2 / +9.6 ps | `make flat-timing` |
+| Flat timing, shift and capture FF hold | +8.1 ps | +9.6 ps | `make flat-timing` |
 | Power, partition, func / shift | 17.32 / 2.88 mW | 17.32 / 2.88 mW | `vpu_pair`, `vpu_pair_shift` |
-| Power, whole unit, func / shift | 81.20 / 22.01 mW | 81.25 / 21.95 mW | `conure_vpu`, `conure_vpu_shift` |
+| Power, whole unit, func / shift | 81.25 / 21.95 mW | 81.21 / 21.94 mW | `conure_vpu`, `conure_vpu_shift` |
 | IR, partition, func, VDD / VSS (0.5%) | 0.40% / 0.38% | 0.40% / 0.38% | `vpu_pair` |
-| IR, top, two rows, func (1.9%) | 0.81% / 0.92% | 0.80% / 0.91% | `conure_vpu` |
-| IR, top, two rows, shift (1.9%) | 0.42% / 0.38% | 0.42% / 0.36% | `conure_vpu_shift` |
-| IR, top, one row (1.9%) | 1.73% / 2.20% (`tool:` row) | 1.74% / 2.21% (`tool:` row) | `conure_vpu_single` |
+| IR, top, two rows, func (1.9%) | 0.80% / 0.91% | 0.80% / 0.88% | `conure_vpu` |
+| IR, top, two rows, shift (1.9%) | 0.42% / 0.36% | 0.37% / 0.35% | `conure_vpu_shift` |
+| IR, top, one row (1.9%) | 1.74% / 2.21% (`tool:` row) | 1.71% / 2.21% (`tool:` row) | `conure_vpu_single` |
 | IR, flat, two rows, func (2.4%) | 1.80% / 1.94% | 1.80% / 1.94% | `make flat-ir` |
-| IR, flat, two rows, shift (2.4%) | 0.68% / 0.62% | 0.58% / 0.49% | `make flat-ir` |
-| IR, flat, one row, views' power (2.4%) | 3.69% / 4.48% | 3.69% / 4.48% | `make flat-ir` (reported only) |
-| IR, flat, one row, 1.5 mW a register file (2.4%) | 2.09% / 2.37% | 2.12% / 2.37% | `make flat-ir-single` |
-| Flat clock spread of the strip, SS / FF | 62.7 / 56.7 ps | 49.1 / 47.3 ps | `make flat-timing` (no target) |
-| Synthesized cells, partition / top | 17,738 / 22,562 | 17,738 / 22,983 | sign-off `size` |
-| Cell area, partition / top | 2,644 / 5,370 um2 | 2,644 / 5,430 um2 | sign-off `placement` |
-| Placed cells, partition / top | 19,838 / 35,222 | 19,838 / 36,024 | `make targets` (cells without fill and taps) |
-| Hold buffers, partition / top (10% of area) | 1.41% / 4.29% (3,370 cells) | 1.41% / 5.03% (4,114 cells) | `make targets` |
-| Top tree skew, SS / FF (40 ps) | 39.0 / 28.5 ps | 31.4 / 21.7 ps | `make targets` |
+| IR, flat, two rows, shift (2.4%) | 0.58% / 0.49% | 0.62% / 0.55% | `make flat-ir` |
+| IR, flat, one row, 1.5 mW a register file (2.4%) | 2.12% / 2.37% | 2.07% / 2.37% | `make flat-ir-single` |
+| Flat clock spread of the strip, SS / FF | 49.1 / 47.3 ps | 57.3 / 47.4 ps | `make flat-timing` (no target) |
+| Synthesized cells, partition / top | 17,738 / 22,983 | 17,738 / 23,265 | sign-off `size` |
+| Cell area, partition / top | 2,644 / 5,430 um2 | 2,644 / 5,505 um2 | sign-off `placement` |
+| Placed cells, partition / top | 19,838 / 36,024 | 19,838 / 36,642 | `make targets` (cells without fill and taps) |
+| Hold buffers, partition / top (10% of area) | 1.41% / 5.03% (4,114 cells) | 1.41% / 5.18% (4,263 cells) | `make targets` |
+| Top tree skew, SS / FF (40 ps) | 31.4 / 21.7 ps | 36.3 / 24.3 ps | `make targets` |
 | Shift simulation, four-state reset check | 64 / 0, 20 / 0 | 64 / 0, 20 / 0 | `make scan-sim xsim` |
 
-## Release 1.2 against the specification
+## Release 1.3 against the specification
 
-| Target | Specification | Measured | Run of release 1.2 |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.176 ns at SS | setup +20.3 ps (partition), +77.7 ps (top); hold +11.1 ps, +7.7 ps (all modes, SS/TT/FF) | `vpu_pair`, `conure_vpu` |
-| Flat timing across the hierarchy | met | func setup +7.2 ps at SS, hold +8.1 ps at FF; shift and capture hold +8.1 ps at FF | `make flat-timing` |
-| Static IR, top, two rows | 1.9% per rail | 0.80% / 0.91% func, 0.42% / 0.36% shift | `conure_vpu`, `conure_vpu_shift` |
-| Static IR, whole strip flat, two rows | 2.4% per rail | 1.80% / 1.94% func, 0.58% / 0.49% shift | `make flat-ir` |
-| Static IR, one row, 1.5 mW a register file | 2.4% per rail | 2.12% / 2.37% | `make flat-ir-single` |
+| Clock | 1.176 ns at SS | setup +20.3 ps (partition), +65.7 ps (top); hold +11.1 ps, +9.6 ps (all modes, SS/TT/FF) | `vpu_pair`, `conure_vpu` |
+| Flat timing across the hierarchy | met | func setup +7.2 ps at SS, hold +9.6 ps at FF; shift and capture hold +9.6 ps at FF | `make flat-timing` |
+| Static IR, top, two rows | 1.9% per rail | 0.80% / 0.88% func, 0.37% / 0.35% shift | `conure_vpu`, `conure_vpu_shift` |
+| Static IR, whole strip flat, two rows | 2.4% per rail | 1.80% / 1.94% func, 0.62% / 0.55% shift | `make flat-ir` |
+| Static IR, one row, 1.5 mW a register file | 2.4% per rail | 2.07% / 2.37% | `make flat-ir-single` |
 | Sustained rate | 1000 FMA per 1000 cycles | 1000 | bench `+test=workload` in sign-off |
-| Placed cells | about 129,000 | 4 x 19,838 + 36,024 = 115,376 (without fill and taps) | `make targets` |
+| Placed cells | about 129,000 | 4 x 19,838 + 36,642 = 115,994 (without fill and taps) | `make targets` |
 | SRAMs | 14 | 14 (3 per partition, 2 in the top) | layout |
 | Partition utilization | 54% within 4 points | 56.6% | `make targets` |
 | Channels between partitions | at most 12 um | 10.04 um | `make targets` |
-| SLVT share | at most 35% of cells | 7.6% partition, 1.6% top | `make targets` |
-| Hold-buffer area | under 10% of cell area | 1.41% partition, 5.03% top | `make targets` |
-| Clock skew, top tree | 40 ps | 31.4 ps at SS, 21.7 ps at FF | `make targets` |
+| SLVT share | at most 35% of cells | 7.6% partition, 1.4% top | `make targets` |
+| Hold-buffer area | under 10% of cell area | 1.41% partition, 5.18% top | `make targets` |
+| Clock skew, top tree | 40 ps | 36.3 ps at SS, 24.3 ps at FF | `make targets` |
 | Clock skew, partition tree | 30 ps | 20.1 ps at SS, 24.5 ps at FF | `make targets` |
-| Insertion delay of the five domains | means within 100 ps | 24.1 ps apart at SS, 22.0 ps at FF | `make targets` |
+| Insertion delay of the five domains | means within 100 ps | 25.2 ps apart at SS, 23.1 ps at FF | `make targets` |
 | M6 power share over the middle of the strip | at most 30% | 20.1% | floorplan check |
 | Scan chains | 40, within 2% per phase | 40 | `make chain-defs` |
 | Shift simulation through every chain | passes | 64 passed, 0 failed | `make scan-sim` |
@@ -130,6 +113,14 @@ which come from `make targets` in that run as well.
 | Testbench, coverage, mutants | pass | pass at both levels | sign-off |
 
 ## What is closed and what is open
+
+Closed in release 1.3 ([runs/release_1.3.rst](runs/release_1.3.rst)):
+
+- A thread's TLOAD and TSTORE on one memory line keep program order in
+  both directions, and the interface specification gives the outcome under
+  Order and sharing; the integration notes state what the unit relies on
+  from the tile's memory channel. `tests/unit/conure_vpu_memorder_tb.sv`
+  failed 32 of 613 checks on release 1.2's RTL and passes.
 
 Closed in release 1.2 ([runs/release_1.2.rst](runs/release_1.2.rst)):
 
@@ -207,16 +198,18 @@ Closed in release 1.1 ([runs/power_breakdown.rst](runs/power_breakdown.rst),
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- A TSTORE waits for every line that the load engine has requested for its
-  thread, not only for the lines whose rows it shares, so it can wait
-  longer than program order needs. The precise check per load tag cost
-  1,095 cells, and its layouts failed sign-off's slew at `u_pair0`'s
-  channel-side pins on every flow variant tried
+- A TSTORE waits for every line that the load engine owes its thread, not
+  only for the lines that it shares with earlier TLOADs, and also for the
+  lines of a later TLOAD of the thread that the load engine took first, so
+  it can wait longer than program order needs. A comparison by load tag
+  cost 1,095 cells in release 1.2's development and failed sign-off's slew
+  at `u_pair0`'s channel-side pins
   ([runs/main_after_1.1.1.rst](runs/main_after_1.1.1.rst)).
 - `u_pair0`'s inputs on the channel side are driven from the west column
   over 70 um of wire that the router can lengthen to 190 um; sign-off's
-  slew check passes on the release layout, but a layout change can break
-  it, as it did on the development layouts.
+  slew check passes on the release layout with 2.5 ps to spare at
+  `u_pair0/uop_imm[1]` (0.2388 ns against 0.2413 ns at SS), and a layout
+  change can break it, as it did on release 1.2's development layouts.
 - At the register files' view power the single row misses the top's 1.9%
   (VSS 2.21%) and the flat 2.4% (VSS 4.48%); a tile with such register files
   needs two rows.
@@ -224,16 +217,17 @@ Open, with figures in `signoff/pending` and `runs/`:
   against 2.4% on VSS at `u_pair3`'s register file A), inside the 0.1% by
   which the model of a macro's current moves the figure. Every IR figure
   rests on the SRAMs' typical-only views and estimated power.
-- The top keeps 4,114 hold buffers (5.03% of its cell area, 3,370 in
-  release 1.1.1) and its hold slack at FF is +7.7 ps (+10.3 ps); they were
+- The top keeps 4,263 hold buffers (5.18% of its cell area, 4,114 in
+  release 1.2) and its hold slack at FF is +9.6 ps (+7.7 ps); they were
   not counted by endpoint. A third grid attempt for the single row (six M6
   sets over `u_pair3`) was built wrongly (its keepouts dropped the base M6
   straps) and not repeated.
-- Across the five clock domains the strip's registers spread 49.1 ps at
-  SS (47.3 ps at FF); no target bounds the flat figure.
-- Mutants 25, 29, 93 and 97 of sign-off's top survive sign-off's bench
-  (28 of 30 caught, 18 of 20 in control logic); a unit test kills each
-  ([doc/mutants.rst](doc/mutants.rst)).
+- Across the five clock domains the strip's registers spread 57.3 ps at
+  SS (47.4 ps at FF, 49.1 ps at SS in release 1.2); no target bounds the
+  flat figure. The top's own tree spreads 36.3 ps at SS against 40 ps.
+- Mutants 25, 29, 93, 97 and 105 of sign-off's top survive sign-off's
+  bench (28 of 30 caught, 17 of 20 in control logic); a unit test kills
+  each ([doc/mutants.rst](doc/mutants.rst)).
 
 ## Documents
 
