@@ -56,3 +56,11 @@ The repository carries no tags, so a release is named by its commit alone.
        shift) on release 1.1.1's flow; the single bump row at 1.5 mW a
        register file by the flat check (a ``tool:`` row in sign-off)
        (``runs/release_1.2.rst``)
+   * - 1.3
+     - ``0bd3eb7``
+     - the commit after it
+     - Both levels in both workloads with a thread's TLOAD and TSTORE in
+       program order on one memory line, on release 1.2's flow; ``make
+       signoff`` ended with status 0 and every sign-off and release run
+       passed; the single bump row at 1.5 mW a register file by the flat
+       check (a ``tool:`` row in sign-off) (``runs/release_1.3.rst``)

@@ -79,3 +79,4 @@ conure_vpu_m03,conure_vpu,finish,60.8,0,26.2,0,0,5430,TSTORE check without a com
 conure_vpu_m04,conure_vpu,finish,68.8,0,25.9,0,0,5430,TSTORE check without a compare per tag on release 1.1.1's flow: tree skew 31.4 ps at SS and 21.7 at FF; sign-off slack and electrical pass; record written on 10dff30 (27 passed; levels failed with no partition run beside it)
 release_1.2,both,signoff,77.7,0,7.7,0,0,5430,make signoff from a fresh clone of 10dff30: every sign-off and release run PASS; status 2 (flat IR stopped: no SciPy on the replaced machine; passed after installing it); release run from a fresh clone of d1c6abe: see runs/release_1.2.rst
 conure_vpu_m05,conure_vpu,finish,57.9,0,9.6,0,0,5505,memory-line order RTL of 431af20 (23265 cells) on release 1.2's flow: development sign-off conure_vpu and conure_vpu_shift PASS 29 with the record written (setup +65.7 ps at SS; hold +9.6 ps at FF); electrical passes; top tree skew 36.3 ps at SS
+release_1.3,both,signoff,65.7,0,9.6,0,0,5505,make signoff from a fresh clone of 0bd3eb7: status 0 in 5248 s; vpu_pair and vpu_pair_shift PASS 29 at 17.32 and 2.88 mW; conure_vpu and conure_vpu_shift PASS 30 at 81.21 and 21.94 mW; signoff run --release PASS on both levels in both workloads; top tree skew 36.3 ps at SS; flat IR 1.80% and 1.94%; single row flat at 1.5 mW 2.07% and 2.37%

@@ -14,16 +14,17 @@ the masks, a 4 KB scratchpad in two banks, the load and store engines on the
 512-bit memory channels, the reduction tree and the register ring. It is built
 in ASAP7 for 850 MHz at SS, 0.63 V, 100 C.
 
-**Status: release 1.3 is in its release run.** Main carries release 1.3's
-RTL, which mends one defect of release 1.2 in the top: a thread's TLOAD
-and TSTORE on one memory line could run out of program order, so a TLOAD
-read a line's data from before or after a TSTORE against the order in
-which the two were issued. The mend has a test that fails on release 1.2's
-RTL. The flow, the constraints and the grid are release 1.2's, and the
-partition's layout is unchanged. The figures below come from the
-development build of commit `431af20`'s layouts, on which both levels pass
-sign-off in both workloads; the release run from a fresh clone replaces
-them when it ends. What stays open is listed under
+**Status: release 1.3 (commit `0bd3eb7`,
+[runs/release_1.3.rst](runs/release_1.3.rst)) signs off both levels in
+both power workloads.** From one fresh clone, `make signoff` ended with
+status 0, and every sign-off run and every `signoff run --release` of
+both levels in both workloads read `SIGNOFF PASS`. Release 1.3 mends one
+RTL defect of release 1.2 in the top: a thread's TLOAD and TSTORE on one
+memory line could run out of program order, so a TLOAD read a line's data
+from before or after a TSTORE against the order in which the two were
+issued. The mend has a test that fails on release 1.2's RTL. The flow,
+the constraints and the grid are release 1.2's, and the partition's
+layout is unchanged. What stays open is listed under
 [What is closed and what is open](#what-is-closed-and-what-is-open); the
 single bump row at the register files' view power is a `tool:` row of
 sign-off's.
@@ -44,6 +45,7 @@ run's records. To rebuild a release, clone the repository, then:
 | 1.1 | `cc4d1f6` | `4bcabe6` | power recovery, the top's hold repair, the single row at 1.5 mW a register file ([runs/release_1.1.rst](runs/release_1.1.rst)) |
 | 1.1.1 | `b251329` | `82b0479` | release 1.1 with the partition's tree within 30 ps; `make signoff` status 0, every run and release run passes ([runs/release_1.1.1.rst](runs/release_1.1.1.rst)) |
 | 1.2 | `d1c6abe` | `0ec4a85` | the three RTL mends: transfer order, the ring crossing through resets, the scratchpad in scan shift; `make signoff` status 0 ([runs/release_1.2.rst](runs/release_1.2.rst)) |
+| 1.3 | `0bd3eb7` | the commit after it | a thread's TLOAD and TSTORE in program order on one memory line; `make signoff` status 0 ([runs/release_1.3.rst](runs/release_1.3.rst)) |
 
 [runs/releases.rst](runs/releases.rst) keeps the same list.
 
@@ -51,8 +53,11 @@ run's records. To rebuild a release, clone the repository, then:
 
 Release 1.3 changes the RTL of the top only. Records:
 [runs/release_1.3.rst](runs/release_1.3.rst) (the development layouts
-and the release run), [runs/runs.csv](runs/runs.csv). The commit of the
-mend gives its cause and test.
+and the release run), [runs/runs.csv](runs/runs.csv). Commit `431af20`
+gives the cause, the mend and its test. Every figure of release 1.3 below
+is from its release run (a fresh clone of `0bd3eb7`), but the placed
+cells, hold buffers and tree figures, which come from `make targets` in
+that run as well.
 
 - Memory-line order: a TLOAD waits in the sequencer while an earlier
   TSTORE of its thread has a row that the TLOAD writes still to read, or a
@@ -64,8 +69,9 @@ mend gives its cause and test.
 
 | Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
-| Sign-off, partition func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `vpu_pair`, `vpu_pair_shift` |
-| Sign-off, top func / shift | PASS 30 / PASS 30 | PASS 29 / PASS 29 and `record` written | `conure_vpu`, `conure_vpu_shift` with `--record` |
+| `make signoff` status | 0 | 0 | `make signoff` |
+| Sign-off, partition func / shift | PASS 29 / PASS 29 | PASS 29 / PASS 29 | `vpu_pair`, `vpu_pair_shift`, and with `--release` |
+| Sign-off, top func / shift | PASS 30 / PASS 30 | PASS 30 / PASS 30 | `conure_vpu`, `conure_vpu_shift`, and with `--release` |
 | Setup at SS, hold at FF, partition | +20.3, +11.1 ps | +20.3, +11.1 ps | `vpu_pair` |
 | Setup at SS, hold at FF, top | +77.7, +7.7 ps | +65.7, +9.6 ps | `conure_vpu` |
 | Flat timing, func SS setup / FF hold | +7.2 / +8.1 ps | +7.2 / +9.6 ps | `make flat-timing` |
@@ -89,7 +95,7 @@ mend gives its cause and test.
 
 ## Release 1.3 against the specification
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run of release 1.3 |
 |---|---|---|---|
 | Clock | 1.176 ns at SS | setup +20.3 ps (partition), +65.7 ps (top); hold +11.1 ps, +9.6 ps (all modes, SS/TT/FF) | `vpu_pair`, `conure_vpu` |
 | Flat timing across the hierarchy | met | func setup +7.2 ps at SS, hold +9.6 ps at FF; shift and capture hold +9.6 ps at FF | `make flat-timing` |
@@ -212,7 +218,9 @@ Open, with figures in `signoff/pending` and `runs/`:
   change can break it, as it did on release 1.2's development layouts.
 - At the register files' view power the single row misses the top's 1.9%
   (VSS 2.21%) and the flat 2.4% (VSS 4.48%); a tile with such register files
-  needs two rows.
+  needs two rows. The `tool:` row was run again on release 1.3's layout
+  with sign-off 1.6d, which still counts each register file at its view's
+  power, and read 1.71% and 2.21%.
 - The single row's flat margin at 1.5 mW is 0.03% of the supply (2.37%
   against 2.4% on VSS at `u_pair3`'s register file A), inside the 0.1% by
   which the model of a macro's current moves the figure. Every IR figure
@@ -267,9 +275,8 @@ sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
 equivalence proof of the placed partition, and the early sign-off of both
-levels. On a fresh clone of commit `b98492f` (the design and flow of
-release 1.2), with an empty home, all 17 passed in 1,221 s, beside two
-sign-off runs.
+levels. On a fresh clone of commit `0bd3eb7` (release 1.3), with an
+empty home, all 17 passed in 1,199 s.
 
 `make` builds both levels to GDS, the hand-off views and the pictures
 (`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC per level
