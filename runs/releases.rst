@@ -58,7 +58,7 @@ The repository carries no tags, so a release is named by its commit alone.
        (``runs/release_1.2.rst``)
    * - 1.3
      - ``0bd3eb7``
-     - the commit after it
+     - ``41d6aa6``
      - Both levels in both workloads with a thread's TLOAD and TSTORE in
        program order on one memory line, on release 1.2's flow; ``make
        signoff`` ended with status 0 and every sign-off and release run

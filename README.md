@@ -45,7 +45,7 @@ run's records. To rebuild a release, clone the repository, then:
 | 1.1 | `cc4d1f6` | `4bcabe6` | power recovery, the top's hold repair, the single row at 1.5 mW a register file ([runs/release_1.1.rst](runs/release_1.1.rst)) |
 | 1.1.1 | `b251329` | `82b0479` | release 1.1 with the partition's tree within 30 ps; `make signoff` status 0, every run and release run passes ([runs/release_1.1.1.rst](runs/release_1.1.1.rst)) |
 | 1.2 | `d1c6abe` | `0ec4a85` | the three RTL mends: transfer order, the ring crossing through resets, the scratchpad in scan shift; `make signoff` status 0 ([runs/release_1.2.rst](runs/release_1.2.rst)) |
-| 1.3 | `0bd3eb7` | the commit after it | a thread's TLOAD and TSTORE in program order on one memory line; `make signoff` status 0 ([runs/release_1.3.rst](runs/release_1.3.rst)) |
+| 1.3 | `0bd3eb7` | `41d6aa6` | a thread's TLOAD and TSTORE in program order on one memory line; `make signoff` status 0 ([runs/release_1.3.rst](runs/release_1.3.rst)) |
 
 [runs/releases.rst](runs/releases.rst) keeps the same list.
 
