@@ -100,6 +100,7 @@ run_test vpu_ring_cdc rtl/vpu_ring_cdc.sv rtl/vpu_reset_ctrl.sv rtl/vpu_sync.sv
 run_test conure_vpu_smoke rtl/*.sv tb/models/*.v
 run_test conure_vpu_order rtl/*.sv tb/models/*.v
 run_test conure_vpu_memorder rtl/*.sv tb/models/*.v
+run_test conure_vpu_seed rtl/*.sv tb/models/*.v
 
 echo
 for line in "${summary[@]}"; do
