@@ -40,6 +40,7 @@ run_test vpu_ring_cdc "$rtl/vpu_ring_cdc.sv" "$rtl/vpu_reset_ctrl.sv" "$rtl/vpu_
 run_test conure_vpu_smoke "$rtl"/*.sv "$root"/tb/models/*.v
 run_test conure_vpu_order "$rtl"/*.sv "$root"/tb/models/*.v
 run_test conure_vpu_memorder "$rtl"/*.sv "$root"/tb/models/*.v
+run_test conure_vpu_seed "$rtl"/*.sv "$root"/tb/models/*.v
 
 echo "top_units_poppy: $((count - failures)) passed, $failures failed"
 [ "$failures" = 0 ]
