@@ -191,3 +191,60 @@ test in its list:
        transfer registers, banks
      - 20
      - Smoke test, scratchpad, load engine and issue-queue unit tests
+
+Seed tables
+-----------
+
+Each lane looks up its seeds in three constant tables (``rtl/vpu_seed.sv``):
+128 reciprocal entries, 64 exponential entries and 64 logarithm entries. An
+entry shows at the ports only for an operand whose fraction selects it, and
+a reciprocal entry only where the result is normal. The operands of the
+top-level testbench and the partition unit test select only some of the
+entries, so a change of LOG[44] from 195 to 194 passed every test.
+
+The seed test of the top (``tests/unit/conure_vpu_seed_tb.sv``, run by
+``tests/unit/run_top_units.sh`` in two states and by the four-state runner)
+gives every entry of the three tables to every lane, with operand B from a
+row, from a register, from ``iss_scalar`` and from the immediate. It compares
+each result word with the tables and rules of the interface specification
+(Seeds) and then checks that every entry met every lane. On the current RTL
+it passes 12,865 checks. Each of these changes, applied to a copy of the
+RTL, makes it fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change in ``rtl/vpu_seed.sv``
+     - Seed test
+   * - LOG[44] 195 to 194 (``seed_log_entry44``)
+     - 12,832 passed, 33 failed, in two states and in four
+   * - LOG[0] 3 to 2
+     - 12,558 passed, 307 failed
+   * - LOG[31] 148 to 149
+     - 12,832 passed, 33 failed
+   * - LOG[63] 255 to 254
+     - 12,665 passed, 200 failed
+   * - EXP[0] 1 to 0
+     - 12,541 passed, 324 failed
+   * - EXP[20] 32 to 31
+     - 12,831 passed, 34 failed, in two states and in four
+   * - EXP[63] 127 to 126
+     - 12,675 passed, 190 failed
+   * - RCP[0] 127 to 126
+     - 12,402 passed, 463 failed
+   * - RCP[64] 42 to 43
+     - 12,833 passed, 32 failed
+   * - RCP[100] 15 to 16
+     - 12,833 passed, 32 failed, in two states and in four
+   * - RCP[126] 1 to 0
+     - 12,792 passed, 73 failed
+   * - RCP[127] 0 to 1
+     - 12,672 passed, 193 failed
+
+Only the changes listed were run. Any other value of an entry changes the
+result word of every operand that selects it, so the test fails on it too;
+this follows from the test's coverage check and was not run for each entry.
+Every other test of ``tests/unit/run_top_units.sh`` passes with LOG[44] at
+194. ``seed_log_entry44`` in ``tests/mutants/mutants.txt`` keeps that change
+in the mutant run, where the top's unit tests kill it.

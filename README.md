@@ -27,7 +27,8 @@ the constraints and the grid are release 1.2's, and the partition's
 layout is unchanged. What stays open is listed under
 [What is closed and what is open](#what-is-closed-and-what-is-open); the
 single bump row at the register files' view power is a `tool:` row of
-sign-off's.
+sign-off's. Main after release 1.3 adds a test of the seed tables and
+changes no RTL.
 
 ## Releases
 
@@ -119,6 +120,17 @@ that run as well.
 | Testbench, coverage, mutants | pass | pass at both levels | sign-off |
 
 ## What is closed and what is open
+
+Closed on main after release 1.3 (tests and documents only; the RTL, the
+flow and the layouts are release 1.3's):
+
+- Every entry of the three seed tables has a test in every lane.
+  `tests/unit/conure_vpu_seed_tb.sv` drives the top's ports, gives each
+  entry to each lane with operand B from a row, a register, the scalar and
+  the immediate, and compares each result with the interface specification.
+  A change of LOG[44] from 195 to 194 passed every test before; the new
+  test fails on it (33 of 12,865 checks) and on the eleven other
+  single-entry changes that were tried ([doc/mutants.rst](doc/mutants.rst)).
 
 Closed in release 1.3 ([runs/release_1.3.rst](runs/release_1.3.rst)):
 
@@ -250,8 +262,8 @@ Open, with figures in `signoff/pending` and `runs/`:
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the
   tests that cover them.
 - [doc/mutants.rst](doc/mutants.rst): the mutants that survive sign-off's
-  testbench, the unit tests that kill them, and the mutants of the clock
-  gates' enables.
+  testbench, the unit tests that kill them, the mutants of the clock
+  gates' enables, and the seed-table faults with the test that finds them.
 - [runs/](runs/): the table of runs and a record of each decisive run.
 - [tools/README.rst](tools/README.rst): the tools, their versions and which
   one runs each step.
@@ -292,4 +304,5 @@ the shift window ([doc/backend.rst](doc/backend.rst)).
 `make power-breakdown` breaks each sign-off run's power down by kind and
 unit. `bash tests/run_bench.sh` runs the testbench alone, and
 `tests/mutants/run_mutants.sh` the mutants of the clock-gate enables and
-isolation conditions (about 35 minutes).
+isolation conditions and the listed faults that once passed every test
+(about 35 minutes).
