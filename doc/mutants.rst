@@ -247,4 +247,5 @@ result word of every operand that selects it, so the test fails on it too;
 this follows from the test's coverage check and was not run for each entry.
 Every other test of ``tests/unit/run_top_units.sh`` passes with LOG[44] at
 194. ``seed_log_entry44`` in ``tests/mutants/mutants.txt`` keeps that change
-in the mutant run, where the top's unit tests kill it.
+in the mutant run, where the top's unit tests kill it. On the current RTL the
+whole list of 40 mutants ran with every outcome as listed.

@@ -287,8 +287,8 @@ sign-off's design, bench, coverage and mutant checks of both levels, the
 partition's flow with its checks in every mode, the partition to its views
 and the top through placement with the floorplan and grid check, the
 equivalence proof of the placed partition, and the early sign-off of both
-levels. On a fresh clone of commit `0bd3eb7` (release 1.3), with an
-empty home, all 17 passed in 1,199 s.
+levels. On a fresh clone of commit `f081ce5` (release 1.3's design with
+the seed test), with an empty home, all 17 passed in 1,401 s.
 
 `make` builds both levels to GDS, the hand-off views and the pictures
 (`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC per level
@@ -305,4 +305,5 @@ the shift window ([doc/backend.rst](doc/backend.rst)).
 unit. `bash tests/run_bench.sh` runs the testbench alone, and
 `tests/mutants/run_mutants.sh` the mutants of the clock-gate enables and
 isolation conditions and the listed faults that once passed every test
-(about 35 minutes).
+(all 40 killed as listed, in 51 minutes on commit `f081ce5`, beside a CI
+run).
